@@ -7,8 +7,11 @@ CONFIG  := signoff/skiff_wld.toml
 PYTHON  ?= python3
 
 include flow/flow.mk
+include flow/handoff.mk
+include scripts/netlist_sim/netlist_sim.mk
 
-.PHONY: ci cases test-model bench mutants early signoff clean picture
+.PHONY: ci cases test-model bench mutants early signoff clean picture four-state clock-report \
+        signoff-run signoff-ir-mbist check-final
 
 # ------------------------------------------------------------------------------
 # Model and test cases
@@ -43,11 +46,45 @@ ci:
 # Full sign-off
 # ------------------------------------------------------------------------------
 
+SIGNOFF_CORES ?= 12
+FINAL_ODB      = $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF     = $(FLOW_RESULTS)/6_final.spef
+
+# Every step runs even after a failure, so that one pass lists every miss.
+SIGNOFF_STEPS  = signoff-run signoff-ir-mbist check-final clock-report \
+                 scan-sim mbist-sim four-state handoff
+
 signoff:
-	signoff run $(CONFIG) --out build/signoff/full
+	$(MAKE) flow-final FLOW_CORES=8
+	@mkdir -p build/signoff
+	@rm -f build/signoff/steps.txt
+	@for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict $$step" >> build/signoff/steps.txt; \
+	done
+	@cat build/signoff/steps.txt
+	@! grep -q FAIL build/signoff/steps.txt
+
+signoff-run:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
+
+signoff-ir-mbist:
+	signoff run $(CONFIG) -D activity=power_mbist --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/ir_mbist
+
+check-final:
+	$(MAKE) flow-check FLOW_ODB=$(FINAL_ODB)
+
+clock-report:
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+	    CLOCK_CORNER=$$corner CLOCK_ODB=$(abspath $(FINAL_ODB)) CLOCK_SPEF=$(abspath $(FINAL_SPEF)) || exit 1; \
+	done
+
+four-state:
+	$(PYTHON) scripts/four_state/four_state.py
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/handoff build/dft build/four_state
 
 # ------------------------------------------------------------------------------
 # Layout picture (runs/ keeps the committed copy)

@@ -150,9 +150,8 @@ section 7.
 8 Hand-off views
 ================
 
-The views are built from the routed database into ``build/handoff/`` by a
-``make handoff`` target, which is not yet in the Makefile, and the flow has not
-yet reached routing. Table 2 lists the views that the hand-off will hold.
+``make handoff`` builds the views from the final database into
+``build/handoff/``, each in an OpenROAD session of its own. Table 2 lists them.
 
 .. list-table:: Table 2. Hand-off views
    :header-rows: 1
@@ -163,24 +162,28 @@ yet reached routing. Table 2 lists the views that the hand-off will hold.
      - Note
    * - GDS
      - ``skiff_wld.gds``
-     - merged with the kit's cells and macros
+     - merged with the kit's cells. The platform has no layout for its SRAM
+       macros, so they are empty cells that the SoC's GDS must fill.
    * - LEF abstract
      - ``skiff_wld.lef``
      - pins, M1 to M7 obstructions with the free M7 tracks open, M9 supply pins
    * - Liberty
-     - ``skiff_wld_ss.lib``, ``skiff_wld_tt.lib``, ``skiff_wld_ff.lib``
-     - from the routed design with extracted parasitics. Macro timing comes
-       from typical-only views, so these models are estimates.
+     - ``skiff_wld_slow.lib``, ``skiff_wld_fast.lib``
+     - from the routed design with extracted parasitics, one corner a session,
+       in ``func`` with the port drivers removed. Macro timing comes from
+       typical-only views, so these models are estimates.
    * - Netlist
      - ``skiff_wld.v``
      - final netlist with scan chains
    * - Parasitics
-     - ``skiff_wld.spef``
-     - extracted from the routed design
+     - ``skiff_wld_slow.spef``, ``skiff_wld_fast.spef``
+     - extracted from the routed design. The kit has one extraction model, so
+       both files are equal.
    * - Constraints
      - ``skiff_wld_func.sdc``, ``skiff_wld_shift.sdc``,
        ``skiff_wld_mbist.sdc``
-     - the block's constraints in each mode
+     - the block's constraints in each mode, written from the final layout
+       with the port delays resolved to their reference registers
 
 The pin regions of section 4 and the BIST run sequence of section 7 are part of
 the hand-off. The views come from the last routed database, and the README states

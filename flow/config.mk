@@ -16,7 +16,7 @@ RTL_DIR                        ?= $(PROJECT_DIR)/rtl
 export VERILOG_FILES           ?= $(RTL_DIR)/skiff_pkg.sv \
                                   $(filter-out %/skiff_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
-export SDC_FILE                =  $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE                =  $(PROJECT_DIR)/constraints/flow.sdc
 export FLOW_SDC_FILE           =  $(SDC_FILE)
 
 export NUM_CORES               ?= 4
@@ -93,7 +93,7 @@ export FASTROUTE_TCL           =  $(FLOW_DIR)/fastroute.tcl
 
 export PLACE_DENSITY           =  0.45
 
-export POST_GLOBAL_PLACE_TCL   =  $(FLOW_DIR)/place_gate.tcl
+export POST_GLOBAL_PLACE_TCL   =  $(FLOW_DIR)/global_place_post.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair

@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
          RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(abspath $(FLOW_ODB)) CHECK_PENDING=$(abspath signoff/pending)
 
-.PHONY: synth floorplan place flow-place flow-check
+.PHONY: synth floorplan place flow-place flow-check flow-final
 
 synth:
 	$(ORFS) synth
@@ -43,6 +43,10 @@ flow-place:
 
 flow-check:
 	$(FLOW_CHECK)
+
+# Through routing, fill and the final report to the GDS
+flow-final:
+	$(ORFS) finish
 
 # Any other ORFS target, such as orfs-do-2_4_floorplan_pdn or orfs-gui_floorplan
 orfs-%:

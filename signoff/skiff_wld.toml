@@ -2,8 +2,14 @@
 # skiff_wld.toml : sign-off configuration of the flat block
 # ==============================================================================
 
-include = "signoff/skiff_wld.limits.toml"
+include = ["signoff/skiff_wld.limits.toml", "signoff/skiff_wld.coverage.toml",
+           "signoff/skiff_wld.$activity.toml"]
 design  = "design.json"
+
+# Activity for power and IR drop: power_func (the workload) or power_mbist
+# (the heaviest MBIST group), as -D activity=... selects.
+[vars]
+activity = "power_func"
 
 [files]
 synth = "build/flow/results/asap7/skiff_wld/base/1_2_yosys.v"

@@ -1,0 +1,3 @@
+# ==============================================================================
+# skiff_wld.coverage.toml : coverage exclusions with their reasons
+# ==============================================================================
