@@ -31,7 +31,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(FLOW_CORES) --out build/signoff/mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(FLOW_CORES) --out build/signoff/mutants
 
 early:
 	signoff run $(CONFIG) --early $(FLOW_ODB) --out build/signoff/early

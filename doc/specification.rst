@@ -888,15 +888,23 @@ meets a run is served by that run, and the cache is cleared after it
 12.1 Scan
 ---------
 
-Scan is full. Every flip-flop except those of the reset synchronizers will be a
-scan flip-flop. There will be 16 chains: chains 0 to 14 on ``core_clk`` and
-chain 15 on ``fabric_clk``, on ``test_si[i]`` and ``test_so[i]``. No chain
-crosses a clock, so none needs a lockup latch. Chains are balanced, stitched by
-location by the project's own script after placement, and never end on a
-synchronizer's first stage. The tester holds both reset ports high during
-shift and capture. In the RTL ``test_so`` is tied to 0 and ``test_si`` is
-unread. Scan replacement and stitching are not yet in the flow, so the chain
-count and the shift simulation are still open.
+Scan is full. Every flip-flop except the reset synchronizers' is a scan
+flip-flop (``SDFHx1``, whose only output is inverted, so each chain inverts at
+every stage). The flow swaps the flip-flops after the floorplan and stitches
+the chains after global placement, by location. There are 16 chains: chains 0
+to 14 on ``core_clk`` and chain 15 on ``fabric_clk``, on ``test_si[i]`` and
+``test_so[i]``, each port behind a buffer. No chain crosses a clock, so none
+needs a lockup latch. Chains of one clock differ in length by one flip-flop at
+most (607 or 608 on ``core_clk`` and 111 on ``fabric_clk`` in run P5), and
+none ends on a synchronizer's first stage. The stitching writes the chain
+order to ``scan_chains.txt`` in the flow's reports.
+
+In scan, ``test_mode`` and ``test_se`` are high during shift, and the tester
+holds both reset ports high during shift and capture. Shift runs at 100 MHz on
+both clocks. In the RTL ``test_so`` is tied to 0 and ``test_si`` is unread. A
+netlist simulation (``make scan-sim``) shifts a walking one and alternating
+bits through every chain of the routed netlist and checks each chain's length
+and inversion.
 
 12.2 Testbench
 --------------
@@ -926,22 +934,28 @@ its runs, which ``design.json`` names with their plusargs.
    * - ``+test=cache``
      - caches of 1 to 11 bits, hits on entries never written and on entry 0, a
        cache in a sub-image, one group with an 11-bit cache, and a tag wrap (one
-       image writes an entry and 200 later images must read it as empty)
+       image writes an entry and 200 later images must read it as empty), then a
+       second wrap in which one image writes an entry and 40 later images
+       read it as empty, twice
    * - ``+test=codes``
      - 2 and 8 groups, unused groups, mixed block sizes, simple, single-symbol
-       and normal codes with and without run lengths, 12- and 15-bit codes, and
-       a 2,048-pixel row
+       and normal codes with and without run lengths, 12- and 15-bit codes, a
+       2,048-pixel row, and 65 entropy blocks a row with block rows entered on
+       literals
    * - ``+test=copies``
      - distances 1 to 64 with plane and linear codes, all 120 distance-map codes
        at widths 16 and 3, lengths of every prefix up to 4,096 at distance 8,192
        with window wrap, and a short copy right behind a longer one
-       (write-combiner conflicts), with ``copy_sweep_pixels_per_cycle``
+       (write-combiner conflicts), four one-pixel copies behind a long copy
+       (a waiting window write meets reads of its own macro), with
+       ``copy_sweep_pixels_per_cycle``
    * - ``+test=errors``
      - every error code 1 to 8 with both streams closed after each, an ABORT in
        mid-decode (code 9), then a good image
    * - ``+test=stalls +seed=7``
-     - random gaps on ``s_axis_tvalid`` and stalls on ``m_axis_tready``, then
-       input 96% starved
+     - random gaps on ``s_axis_tvalid`` and stalls on ``m_axis_tready``, input
+       96% starved, then three files sent one beat every 100 cycles, so the bit
+       window runs dry inside the code-length fields
    * - ``+test=resets +seed=3 +second_seed=11``
      - START and MBIST_START during a core reset, a fabric reset inside an
        ERROR response, each reset alone and both during input, during output
@@ -956,7 +970,10 @@ its runs, which ``design.json`` names with their plusargs.
    * - ``+test=mbist``
      - a run from MBIST_START with its cycle count, commands refused during it,
        a decode after it, then a run from ``test_mbist`` with the outputs held
-       while the pin stays high
+       while the pin stays high, with ``mbist_window_start_ns`` and
+       ``mbist_window_end_ns`` bounding group G1 (four cycles inside it) for
+       the IR-drop analysis. Each run must take between 25,600 and 45,000
+       cycles
    * - ``+test=mbist_fault +mbist_stuck=u_table_ram[1]``
      - the same with data bit 0 of ``u_table_ram[1]`` held at 1 in the macro
        model: fail flag and macro number 1 over AHB-Lite and at the pins, and a
@@ -972,8 +989,10 @@ Sign-off runs the same bench on the synthesized and final netlists from random
 and all-ones starts, and checks coverage and mutants. The project's own scripts
 add a scan shift simulation through every chain, a four-state simulation
 (Icarus) in which no control output is unknown after reset, the chain count,
-and the MBIST cycle count. The netlist runs wait for routing and the scan
-scripts for scan insertion.
+and the MBIST cycle count on the routed netlist. Coverage counts 90% of lines
+and branches over all runs together. Three default arms of state machines
+whose codes cannot occur are excluded, with their reasons in the sign-off
+configuration.
 
 13 Budgets
 ==========

@@ -460,6 +460,33 @@ def cache_cases():
                                           block=lambda x, y: (x * y) % 4 + 11, options=sub)],
                ImageOptions(cache_bits=5)))
 
+    # Tag wrap again, with images whose first pixel is a literal coded in green
+    # and red only. Blue and alpha are the same in every pixel, so their codes
+    # have one symbol and the first pixel takes two symbol reads.
+    bits = 4
+    value = 0xFF5A3C1E
+    index = webp_model.cache_hash(value, bits)
+
+    def same_blue_alpha(seed):
+        for step in range(256):
+            green = (seed * 91 + step * 53) & 0xFF
+            red = (seed * 37 + step * 11) & 0xFF
+            pixel = (value & 0xFF0000FF) | (red << 16) | (green << 8)
+            if green != (value >> 8) & 0xFF and red != (value >> 16) & 0xFF and \
+                    webp_model.cache_hash(pixel, bits) not in (0, index):
+                return pixel
+        raise ValueError("no pixel for seed %d" % seed)
+
+    first, second, third = same_blue_alpha(1), same_blue_alpha(2), same_blue_alpha(3)
+    add("cache_tag_literal_write", "directed",
+        "writes cache entry %d, first pixel a literal coded in green and red" % index,
+        encode(None, 2, 2, [], ImageOptions(cache_bits=bits, tokens=[
+            ("literal", value), ("literal", first), ("literal", value), ("literal", first)])))
+    add("cache_tag_literal_read", "directed",
+        "literal coded in green and red, then a hit on entry %d written only earlier" % index,
+        encode(None, 2, 2, [], ImageOptions(cache_bits=bits, tokens=[
+            ("literal", second), ("cache", index), ("literal", third), ("cache", 0)])))
+
 
 # =============================================================================
 # Backward references
@@ -552,6 +579,30 @@ def copy_cases():
         "copy at distance 12 to 16 right behind one at 40 to 46, every end lane",
         encode(None, width, height, [], ImageOptions(tokens=tokens)), runs=True)
 
+    # Four one-pixel copies of one source pixel, queued behind a long copy,
+    # read the same window macro in four cycles running. At distances near 40
+    # that is the macro of the word waiting in the write combiner. The last
+    # copy reads every pixel again, so a word that was never written shows.
+    rng = np.random.default_rng(43)
+    width = 32
+    tokens = [("literal", int(value)) for value in rng.integers(0, 1 << 32, 48,
+                                                                 dtype=np.uint64)]
+    position = 48
+    for distance in range(37, 45):
+        tokens += [("literal", int(value)) for value in
+                   rng.integers(0, 1 << 32, 8, dtype=np.uint64)]
+        tokens.append(("copy", 22, 40 + 120))
+        tokens += [("copy", 1, distance + k + 120) for k in range(4)]
+        tokens += [("literal", int(value)) for value in
+                   rng.integers(0, 1 << 32, 2, dtype=np.uint64)]
+        position += 36
+    tokens.append(("copy", position, position + 120))
+    height = -(-2 * position // width)
+    tokens = fill_tokens(tokens, width * height, rng)
+    add("copy_write_wait", "directed",
+        "four one-pixel copies behind a long one hold a window write for four cycles",
+        encode(None, width, height, [], ImageOptions(tokens=tokens)))
+
 
 # =============================================================================
 # Code groups
@@ -578,6 +629,35 @@ def group_cases():
         grouped(4, bits=2, transforms=[
             Transform(PREDICTOR, bits=3, block=lambda x, y: (x + y) % 14),
             Transform(CROSS_COLOR, bits=4, block=lambda x, y: (5, 250, 17))]))
+
+    # 65 blocks a row. Each group draws on colours of its own, the last row of
+    # every block row ends in literals, and the other rows copy the row above.
+    rng = np.random.default_rng(73)
+    width, height, bits, count = 260, 12, 2, 4
+
+    def wide_group(x, y):
+        return (x + 3 * y) % count
+
+    colors = [[int(value) | 0xFF000000 for value in rng.integers(0, 1 << 32, 24, dtype=np.uint64)]
+              for _ in range(count)]
+
+    def color(x, y):
+        return colors[wide_group(x >> bits, y >> bits)][int(rng.integers(0, 24))]
+
+    wide = []
+    for y in range(height):
+        if y % 4 == 0:
+            row = [color(x, y) for x in range(width)]
+        else:
+            row = list(wide[-width:])
+            for x in rng.integers(0, width, 6):
+                row[int(x)] = color(int(x), y)
+            if y % 4 == 3:
+                row[-16:] = [color(x, y) for x in range(width - 16, width)]
+        wide += row
+    add("groups_wide_rows", "directed",
+        "65 entropy blocks a row, block rows entered on literals, copies in each",
+        encode(wide, width, height, [], ImageOptions(entropy_bits=bits, groups=wide_group)))
 
 
 # =============================================================================

@@ -48,11 +48,16 @@ module skiff_wld_tb;
   localparam int CORE_RESET_CYCLES   = 16;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int MBIST_CYCLE_LIMIT   = 45000;
+  localparam int MBIST_G0_CYCLES     = 20480;
+  localparam int MBIST_G1_CYCLES     = 2560;
+  localparam int MBIST_G2_CYCLES     = 2560;
+  localparam int MBIST_WINDOW_MARGIN = 4;
   localparam int MBIST_HOLD_CYCLES   = 4;
   localparam int MBIST_GATE_CYCLES   = 4;
   localparam int MBIST_SETTLE_CYCLES = 8;
   localparam int CACHE_CLEAR_CYCLES  = 2200;
   localparam int START_RETRIES       = 12;
+  localparam int TRICKLE_SPACING     = 100;
   localparam int ERROR_LIMIT         = 10;
 
   // Inputs driven from tasks change this long after the clock edge, because
@@ -538,6 +543,7 @@ module skiff_wld_tb;
   logic [63:0] start_cycle;
   real         start_ns;
   int          source_gap_percent = 0;
+  int          source_spacing     = 0;
   int          sink_stall_percent = 0;
 
   task automatic load_case(input string name);
@@ -555,6 +561,7 @@ module skiff_wld_tb;
   task automatic open_case(input string name);
     load_case(name);
     u_source.gap_percent = source_gap_percent;
+    u_source.spacing     = source_spacing;
     u_sink.stall_percent = sink_stall_percent;
     u_source.begin_file();
     u_sink.begin_image();
@@ -864,12 +871,12 @@ module skiff_wld_tb;
         "pool_cache11"};
       "copies": cases = '{
         "copy_distance_plane", "copy_distance_linear", "copy_map_width16", "copy_map_width3",
-        "copy_long", "copy_window_meet"};
+        "copy_long", "copy_window_meet", "copy_write_wait"};
       "codes": cases = '{
         "groups_2", "groups_8", "groups_unused", "groups_mixed_blocks", "code_simple_narrow",
         "code_simple_wide", "code_all_single", "code_normal_plain", "code_normal_runs",
         "code_15bit", "code_12bit", "code_simple_dropped", "hdr_alpha_unused",
-        "limit_width_2048"};
+        "limit_width_2048", "groups_wide_rows"};
       "errors": cases = '{
         "fmt_riff", "fmt_webp", "fmt_signature", "fmt_version", "fmt_lossy",
         "limit_width_2049", "groups_9", "groups_16", "limit_predictor_blocks",
@@ -884,16 +891,21 @@ module skiff_wld_tb;
       "starved": cases = '{
         "code_normal_runs", "code_normal_plain", "groups_8", "code_15bit", "pool_cache11",
         "code_simple_wide", "bad_symbol_count", "bad_run_past_alphabet"};
+      "trickle": cases = '{
+        "xf_order_all_four", "xf_order_p_ci", "code_15bit"};
       default: cases = '{};
     endcase
   endfunction
 
-  localparam string TINY_CASE   = "xf_predictor_mode0";
-  localparam string TAG_WRITE   = "cache_tag_write";
-  localparam string TAG_READ    = "cache_tag_read";
-  localparam int    TAG_READS   = 200;
-  localparam string MEDIUM_CASE = "wl_toolbar_64x24";
-  localparam string FORMAT_CASE = "fmt_signature";
+  localparam string TINY_CASE         = "xf_predictor_mode0";
+  localparam string TAG_WRITE         = "cache_tag_write";
+  localparam string TAG_READ          = "cache_tag_read";
+  localparam int    TAG_READS         = 200;
+  localparam string TAG_LITERAL_WRITE = "cache_tag_literal_write";
+  localparam string TAG_LITERAL_READ  = "cache_tag_literal_read";
+  localparam int    TAG_LITERAL_READS = 40;
+  localparam string MEDIUM_CASE       = "wl_toolbar_64x24";
+  localparam string FORMAT_CASE       = "fmt_signature";
 
   task automatic run_group(input string group);
     case_list(group);
@@ -950,6 +962,16 @@ module skiff_wld_tb;
     run_case(TAG_WRITE);
     repeat (TAG_READS)
       run_case(TAG_READ);
+
+    // A literal coded in green and red alone opens these images. Tags taken
+    // in the cycles before it would move four an image, skip 127 without a
+    // clear and return to the written tag within 32 images. The second write
+    // covers a clear met during the first reads.
+    repeat (2) begin
+      run_case(TAG_LITERAL_WRITE);
+      repeat (TAG_LITERAL_READS)
+        run_case(TAG_LITERAL_READ);
+    end
   endtask
 
   task automatic test_group(input string group);
@@ -984,6 +1006,12 @@ module skiff_wld_tb;
     sink_stall_percent = 0;
     run_group("starved");
     source_gap_percent = 0;
+
+    // one beat at a time, so the window runs dry at every beat boundary and
+    // the code reader meets it inside its short header fields
+    source_spacing = TRICKLE_SPACING;
+    run_group("trickle");
+    source_spacing = 0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1179,9 +1207,43 @@ module skiff_wld_tb;
   // Memory test
   // ---------------------------------------------------------------------------
 
+  // Three groups of March C- cannot take fewer cycles than they have
+  // operations, so a shorter run left words or macros out.
+  task automatic check_mbist_length(input longint cycles, input string what);
+    longint operations;
+
+    operations = longint'(MBIST_G0_CYCLES + MBIST_G1_CYCLES + MBIST_G2_CYCLES);
+    if (cycles < operations)
+      fail($sformatf("%s took %0d cycles, fewer than the %0d operations of its groups", what,
+                     cycles, operations));
+  endtask
+
+  // Window of the IR-drop analysis with G1 running. Edge 1 is the first
+  // core_clk edge to sample the pin and the run ends at edge cycles. Every
+  // group takes at least its operation count, so G1 covers the edges from
+  // G0 plus the overhead to G0 plus G1, and the window keeps a margin inside.
+  task automatic print_mbist_window(input real first_edge_ns, input longint cycles);
+    longint overhead;
+    longint first;
+    longint last;
+
+    overhead = cycles - longint'(MBIST_G0_CYCLES + MBIST_G1_CYCLES + MBIST_G2_CYCLES);
+    first    = longint'(MBIST_G0_CYCLES) + overhead + longint'(MBIST_WINDOW_MARGIN);
+    last     = longint'(MBIST_G0_CYCLES + MBIST_G1_CYCLES - MBIST_WINDOW_MARGIN);
+    if (overhead < 0 || first >= last) begin
+      fail($sformatf("no G1 window in a run of %0d cycles", cycles));
+      return;
+    end
+    $display("FIGURE mbist_window_start_ns %0d",
+             longint'($ceil(first_edge_ns + real'(first) * core_period)));
+    $display("FIGURE mbist_window_end_ns %0d",
+             longint'($floor(first_edge_ns + real'(last) * core_period)));
+  endtask
+
   task automatic test_memory_bist();
     logic [63:0] run_start;
     longint cycles;
+    real first_edge_ns;
 
     watchdog_cycles = 400000;
     power_on();
@@ -1202,6 +1264,7 @@ module skiff_wld_tb;
     $display("FIGURE mbist_cycles %0d", cycles);
     if (!irq || cycles > longint'(MBIST_CYCLE_LIMIT))
       fail($sformatf("MBIST over AHB-Lite not done in %0d cycles", MBIST_CYCLE_LIMIT));
+    check_mbist_length(cycles, "MBIST over AHB-Lite");
     expect_register(ADDR_STATUS, 32'h1f303, 32'h100, "STATUS after MBIST");
     expect_register(ADDR_IRQ_STATUS, '1, IRQ_MBIST_DONE, "IRQ_STATUS after MBIST");
     clear_interrupts();
@@ -1214,6 +1277,7 @@ module skiff_wld_tb;
     #(DRIVE_DELAY);
     test_mbist = 1'b1;
     run_start = core_cycles;
+    first_edge_ns = $realtime - DRIVE_DELAY + core_period;
     wait_core(200);
     expect_write_error(ADDR_CTRL, CTRL_START, 3'd2, "START during a pin-started MBIST");
     while (!test_mbist_done && core_cycles - run_start < 64'(MBIST_CYCLE_LIMIT + 1000))
@@ -1222,6 +1286,8 @@ module skiff_wld_tb;
     $display("FIGURE mbist_pin_cycles %0d", cycles);
     if (!test_mbist_done || cycles > longint'(MBIST_CYCLE_LIMIT))
       fail($sformatf("MBIST from test_mbist not done in %0d cycles", MBIST_CYCLE_LIMIT));
+    check_mbist_length(cycles, "MBIST from test_mbist");
+    print_mbist_window(first_edge_ns, cycles);
     if (test_mbist_fail !== 1'b0 || test_mbist_macro !== 5'd0)
       fail($sformatf("MBIST failed on macro %0d", test_mbist_macro));
 

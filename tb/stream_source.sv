@@ -20,6 +20,8 @@ module stream_source (
   int next_beat    = 0;
   int accepted     = 0;
   int gap_percent  = 0;
+  int spacing      = 0;
+  int quiet_left   = 0;
   int errors       = 0;
   bit active       = 0;
   bit allowed      = 0;
@@ -68,11 +70,12 @@ module stream_source (
   // Beats are offered from the next edge on. The bench sets allowed once
   // START has been written, and a beat taken before that is an error.
   function automatic void begin_file();
-    next_beat = 0;
-    accepted  = 0;
-    done      = 0;
-    allowed   = 0;
-    active    = 1;
+    next_beat  = 0;
+    accepted   = 0;
+    quiet_left = 0;
+    done       = 0;
+    allowed    = 0;
+    active     = 1;
   endfunction
 
   function automatic void stop();
@@ -88,11 +91,16 @@ module stream_source (
     return 8'((1 << bytes) - 1);
   endfunction
 
+  // With spacing set, each beat is offered only that many cycles after the
+  // last one was taken, so the decoder empties its bit window at every beat.
   always @(posedge clk) begin
+    if (quiet_left > 0)
+      quiet_left--;
     if (tvalid && tready) begin
       if (!allowed)
         report($sformatf("beat %0d taken before START", accepted));
       accepted++;
+      quiet_left = spacing;
       if (tlast)
         done = 1;
     end
@@ -101,7 +109,7 @@ module stream_source (
     if (!active) begin
       tvalid <= 1'b0;
     end else if (!tvalid || tready) begin
-      if (next_beat < beat_count && random_percent() >= gap_percent) begin
+      if (next_beat < beat_count && quiet_left == 0 && random_percent() >= gap_percent) begin
         tdata  <= words[next_beat + 1];
         tkeep  <= keep_of(next_beat);
         tlast  <= next_beat == beat_count - 1;
