@@ -47,6 +47,7 @@ ci:
 # ------------------------------------------------------------------------------
 
 SIGNOFF_CORES ?= 12
+SIGNOFF_FLAGS ?=
 FINAL_ODB      = $(FLOW_RESULTS)/6_final.odb
 FINAL_SPEF     = $(FLOW_RESULTS)/6_final.spef
 
@@ -66,7 +67,7 @@ signoff:
 	@! grep -q FAIL build/signoff/steps.txt
 
 signoff-run:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 signoff-ir-mbist:
 	signoff run $(CONFIG) -D activity=power_mbist --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/ir_mbist

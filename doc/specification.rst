@@ -242,6 +242,16 @@ its loop, which is the figure carried in the symbol-loop budget (section 13.1).
 The ``fabric_clk`` tree is small and stays in the south band under the register
 file.
 
+The tree builder would put the macros on a branch of their own, clocked far
+ahead of the flip-flops, so the flow takes their clock pins off the net before
+the tree is built. Afterwards each macro gets a copy of the leaf buffer that
+drives its nearest ungated flip-flop, fed from that leaf buffer's input, so the
+macro sees the leaf level's insertion delay. Clock wires are estimated on M5,
+which carries the trunks, and route on M4 to M7. The flow reads the SDC again
+on the built tree, so the port budgets count from the registers' mean clock
+arrival, and ``scripts/clock_report.tcl`` gives the arrival by register group
+(all registers, macros, and the registers at each interface) at each corner.
+
 The block has one clock gate (``clock_gate``, an ``ICGx1`` with test enable).
 It drives the four MBIST controllers and the 20 fail flip-flops of the collars,
 and is enabled while a run is active and while the core logic is in reset, so

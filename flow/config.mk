@@ -102,8 +102,13 @@ export POST_GLOBAL_PLACE_TCL   =  $(FLOW_DIR)/global_place_post.tcl
 export PRE_CTS_TCL             =  $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING  =  1
 export POST_CTS_TCL            =  $(FLOW_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN       =  10
-export SETUP_SLACK_MARGIN      =  0
+# Margins over what extraction took from the global-route estimates in run
+# P5: 4 ps of setup on the symbol loop, up to 17 ps of hold on shift paths,
+# and 7% of slew on a few long nets.
+export HOLD_SLACK_MARGIN       =  20
+export SETUP_SLACK_MARGIN      =  20
+export SLEW_MARGIN             =  10
+export CAP_MARGIN              =  10
 
 # ------------------------------------------------------------------------------
 # Final report

@@ -8,8 +8,10 @@ set block [ord::get_db_block]
 # Macro clock pins
 # ------------------------------------------------------------------------------
 
-# Each SRAM takes the leaf net of the nearest ungated register, so it is
-# clocked at the registers' insertion delay.
+# Each SRAM gets a clock buffer of its own, a copy of the leaf buffer that
+# drives the nearest ungated register, fed from that leaf buffer's input.
+# The SRAM is then clocked at the registers' insertion delay, and no leaf
+# net has to stretch to a macro pin, whose wire would slow its edges.
 proc pin_centre {iterm} {
   set box [[$iterm getInst] getBBox]
   if {[catch {$iterm getAvgXY} xy] || [lindex $xy 0] == 0} {
@@ -18,6 +20,17 @@ proc pin_centre {iterm} {
   return [lrange $xy 1 2]
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set core [$block getCoreArea]
+set macro_buffers 0
 foreach pin $::macro_clock_pins {
   lassign $pin name mterm
   set iterm [[$block findInst $name] findITerm $mterm]
@@ -38,9 +51,36 @@ foreach pin $::macro_clock_pins {
       set best_net  [[$sink_inst findITerm $sink_mterm] getNet]
     }
   }
-  $iterm connect $best_net
-  utl::info FLW 861 "$name/$mterm on [$best_net getName], nearest register [expr {$best_dist / 1000.0}] um away"
+
+  set leaf   [[net_driver $best_net] getInst]
+  set master [$leaf getMaster]
+  set input  NULL
+  set output NULL
+  foreach leaf_iterm [$leaf getITerms] {
+    if {[$leaf_iterm isInputSignal]} {
+      set input [$leaf_iterm getMTerm]
+    } elseif {[$leaf_iterm isOutputSignal]} {
+      set output [$leaf_iterm getMTerm]
+    }
+  }
+  set trunk [[$leaf findITerm [$input getName]] getNet]
+
+  set buffer [odb::dbInst_create $block $master clkbuf_macro_$macro_buffers]
+  set net    [odb::dbNet_create $block clknet_macro_$macro_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm [$input getName]]  connect $trunk
+  [$buffer findITerm [$output getName]] connect $net
+  $iterm connect $net
+
+  # Beside the pin, inside the core; the detailed placer makes it legal.
+  set bx [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+  set by [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+  incr macro_buffers
+  utl::info FLW 861 "$name/$mterm on [$buffer getName] ([$master getName]) from [$trunk getName], beside leaf [$leaf getName]"
 }
+global_connect
 
 # ------------------------------------------------------------------------------
 # Constraints on the built tree

@@ -211,7 +211,29 @@ foreach mterm [$buffer_master getMTerms] {
   }
 }
 
+# The chain ends are ANDed with test_mode, so in functional operation the
+# scan ports neither reach a flip-flop nor follow one. Without the gates a
+# functional mode would time test_si and test_so against the core clock,
+# while their 4 ns budgets only fit the shift clock.
+set gate_master [[ord::get_db] findMaster [regsub {^BUFx\d+} [$buffer_master getName] AND2x2]]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set mode_loads [$test_mode_net getITerms]
+if {[llength $mode_loads] == 1 && [string match BUF* [[[[lindex $mode_loads 0] getInst] getMaster] getName]]} {
+  set test_mode_net [[[lindex $mode_loads 0] getInst] findITerm $buffer_out]
+  set test_mode_net [$test_mode_net getNet]
+}
+
+proc scan_mode_gate {name master data mode} {
+  set gate [odb::dbInst_create [ord::get_db_block] $master $name]
+  [$gate findITerm A] connect $data
+  [$gate findITerm B] connect $mode
+  set out [odb::dbNet_create [ord::get_db_block] ${name}_out]
+  [$gate findITerm Y] connect $out
+  return [list $gate $out]
+}
+
 set old_nets [dict create]
+set gates    0
 set buffers  0
 set links    0
 set wire     [dict create]
@@ -223,9 +245,13 @@ foreach index [lsort -integer [dict keys $chain_order]] {
   # Scan input
   set buffer [scan_port_buffer scan_in_buffer_$index $buffer_master $si_port]
   [$buffer findITerm $buffer_in] connect [$si_port getNet]
-  set previous [odb::dbNet_create $block scan_in_$index]
-  [$buffer findITerm $buffer_out] connect $previous
+  set buffered [odb::dbNet_create $block scan_in_$index]
+  [$buffer findITerm $buffer_out] connect $buffered
   incr buffers
+  lassign [scan_mode_gate scan_in_gate_$index $gate_master $buffered $test_mode_net] gate previous
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+  incr gates
 
   # Flip-flop to flip-flop
   set length 0
@@ -272,7 +298,11 @@ foreach index [lsort -integer [dict keys $chain_order]] {
     odb::dbInst_destroy $driver
   }
   set buffer [scan_port_buffer scan_out_buffer_$index $buffer_master $so_port]
-  [$buffer findITerm $buffer_in] connect $previous
+  lassign [scan_mode_gate scan_out_gate_$index $gate_master $previous $test_mode_net] gate gated
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+  incr gates
+  [$buffer findITerm $buffer_in] connect $gated
   [$buffer findITerm $buffer_out] connect $so_net
   incr buffers
 }
@@ -336,5 +366,5 @@ dict for {clock sizes} $lengths {
   lappend summary "[llength $sizes] on $clock of $range"
 }
 set total_wire [tcl::mathop::+ {*}[dict values $wire]]
-utl::info FLW 850 [format "Stitched %d scan flip-flops into %d chains, %s, with %.0f um of chain wire, %d port buffers added, %d ties released." \
-  $total [dict size $chain_order] [join $summary ", "] $total_wire $buffers $released]
+utl::info FLW 850 [format "Stitched %d scan flip-flops into %d chains, %s, with %.0f um of chain wire, %d port buffers and %d test_mode gates added, %d ties released." \
+  $total [dict size $chain_order] [join $summary ", "] $total_wire $buffers $gates $released]

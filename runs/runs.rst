@@ -179,3 +179,93 @@ logic, short of 14. The bench then got a planted MBIST fault, IMAGE_SIZE checks
 after every decode and more directed cases, and the run on fbda446 caught 28
 of 30 and 16 of 20. Three named survivors are still not caught, listed in the
 README.
+
+P5. First full pass to GDS
+--------------------------
+
+P5 took the design from synthesis to GDS with the chains stitched after
+global placement, the SRAM clock pins on the register tree and the flow's SDC
+leaving ``test_se`` and ``test_mode`` free. The flow took 84 minutes on 8
+threads, 43 of them in detailed routing, with 31.5 GB at its peak. Global
+routing had no overflow (M3 at 28.9%, M7 at 0.3%), and detailed routing ended
+with no violation. The whole sign-off then ran in 15 minutes with 12 cores.
+Its verdict was::
+
+   SIGNOFF FAIL skiff_wld (not signed off): 21 passed; failed: rtl, structure,
+   crossings, slack, clocks, electrical, record; open: goals
+
+The misses and their causes, with the fix that went into P6:
+
+* ``slack``: ``setup/func/SS -3.1056 ns, test_si[14] to
+  u_decoder_back.u_pixel_output.skid[36]/SI`` and ``output_setup ... to
+  test_so[14]``. In ``func`` and ``mbist`` the scan ports kept their 4 ns
+  budgets against the 1.25 ns clock, because the chain ends reached the ports
+  through plain buffers. The stitching now ANDs each chain's input and output
+  with ``test_mode``, so both are constant outside scan.
+* ``slack``: 38 functional endpoints missed setup at the slow corner, worst
+  -21.4 ps, all in the symbol loop from the table macros' ``rd_out``. Global
+  routing's repair had stopped at -17.4 ps (``RSZ-0062 Unable to repair all
+  setup violations``). The worst path spends 103 ps on the wire from
+  ``u_table_ram[1]``'s ``rd_out[8]`` to its first gate. P6 repairs with a
+  20 ps setup margin.
+* ``slack``: ``hold/shift/SS -0.006322 ns, test_si[4]`` to the first flip-flop
+  of chain 4, and ``hold/shift/FF -0.001719 ns`` on one chain link, after a
+  flow that had fixed hold with a 10 ps margin on estimated parasitics. The
+  margin is 20 ps in P6, and the new gate adds delay at each chain input.
+* ``clocks``: ``slew/func/TT 95.384 ps (at most 60),
+  u_mbist_row.test_active[1]/CLK; 25 of 9229 pins over``. The four SRAM
+  columns' clock pins hung on register leaves and stretched them (105 ps at the
+  slow corner on ``u_table_ram[1]``), and the gated MBIST tree has leaves that
+  span several collars. Each SRAM now gets its own copy of the leaf buffer,
+  fed from the leaf's input net. The MBIST leaves were not changed.
+* ``electrical``: ``port_buffers: 7 ports meet logic with no buffer or pad
+  between: test_mbist_done, test_mbist_fail, test_mbist_macro[0] ...``, and
+  five pins over the 320 ps slew limit (``place23379/A 0.3437 ns``). The
+  flow's ``buffer_ports`` skips ports under case analysis, which these are in
+  the flow SDC. ``flow/port_buffers.tcl`` now buffers every signal port that
+  has none, and repair keeps a 10% slew and capacitance margin.
+* ``structure``: 32 unread inputs (``haddr[1:0]``, ``htrans[0]``,
+  ``hwdata[31:3]``), which the interface leaves unused. They are listed under
+  ``[[allow]]`` with that reason.
+* ``crossings``: ``89 crossings with no [[crossing]] entry`` in each mode. The
+  synchronizers, the two reset synchronizers and the held status words are
+  now listed with their schemes.
+* ``rtl``: 414 registers, 8 macro inputs and the ``m_axis_tkeep`` outputs
+  differ between the final netlist and the RTL as the check reads it, while
+  ``equiv`` (final against synthesized netlist) and ``gatesim`` (every bench
+  run on both netlists) passed. The cause is under study (see P6).
+* ``record``: no ``runs/signoff.csv`` yet.
+* ``goals``: ``bench_copy_pixels_per_cycle 0.9995 (at least 1)``, already
+  listed.
+
+Checks that passed include ``equiv``, ``gatesim`` (24 runs), ``coverage``,
+``mutants``, ``routing`` (no violation, no open or short), ``drc``, ``lvs``
+(metal traced to the cell pins; the SRAMs are black boxes with no layout, and
+the kit has no LVS deck), ``grid``, ``power`` (106.5 mW on the workload, an
+estimate since the SRAM views are typical only) and ``ir`` (0.91% on VSS,
+6.4 mV, against 3%). The MBIST run on the same layout
+(``-D activity=power_mbist --only power,ir``) gave 107.1 mW over group G1 and
+0.91%. The project's scripts all passed on this layout: the floorplan check
+(utilization 52.2%, SLVT 7.6% of 79,285 cells, 16 chains), the scan shift
+through all 16 chains (607 or 608 flip-flops on ``core_clk``, 111 on
+``fabric_clk``), the MBIST count on the routed netlist (25,622 cycles against
+45,000) and the four-state run.
+
+Table 5 gives the clock report of P5 (``scripts/clock_report.tcl`` on the
+extracted final database).
+
+.. table:: Table 5. P5 clock arrival by group, ps, with the SDC's derates
+
+   ==========================  =====  =========  =========  =========  =========
+   Group                       Pins   SS mean    SS spread  FF mean    FF spread
+   ==========================  =====  =========  =========  =========  =========
+   ``core_clk`` registers      9116   410.2      66.9       256.8      70.3
+   ``fabric_clk`` registers    113    107.7      16.4       67.6       17.7
+   SRAM clock pins             20     442.7      66.3       284.4      62.6
+   Bitstream input registers   144    446.9      18.8       290.0      18.2
+   Pixel output registers      69     407.3      4.8        254.2      5.4
+   AHB input registers         29     105.2      12.5       64.9       13.5
+   ==========================  =====  =========  =========  =========  =========
+
+Sign-off's own port-skew figure was 39.5 ps against the 62.5 ps allowed, and
+every port register group passed.
