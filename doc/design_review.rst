@@ -79,8 +79,8 @@ Table 1 lists every finding with its failing case, severity, fix and cover.
        and in sign-off.
      - every bench run uses the project's models, and ``+test=mbist`` (25,622
        cycles from the AHB-Lite write to ``irq``), ``+test=mbist_fault``,
-       ``+test=workload`` and ``+test=copies`` (window wrap). Runs on the
-       routed netlist not yet run
+       ``+test=workload`` and ``+test=copies`` (window wrap). Every run passes
+       on the synthesized and routed netlists (sign-off gatesim, run P6)
    * - R6
      - At reset edges, ``s_axis_tready`` from a synchronously reset register
        stays high up to a cycle after ``core_rst_n`` falls and a beat is lost,
@@ -100,7 +100,7 @@ Table 1 lists every finding with its failing case, severity, fix and cover.
        enables and the capture paths are never timed.
      - serious
      - ``test_se`` is free in ``shift`` with the 4 ns input delay.
-     - sign-off timing in ``shift``: not yet run
+     - sign-off timing in ``shift``, run P6: setup +1.80 ns, hold +11.1 ps
    * - R8
      - Memory-test outputs with a 4 ns budget cannot meet a 1.25 ns clock, and
        without a delay they are unconstrained.
@@ -109,7 +109,8 @@ Table 1 lists every finding with its failing case, severity, fix and cover.
        cycles, and are timed with the 4 ns budget and a four-cycle multicycle
        path.
      - bench check of the four-cycle hold in ``+test=mbist`` and
-       ``+test=mbist_fault``. Sign-off timing in ``mbist``: not yet run
+       ``+test=mbist_fault``. Sign-off timing in ``mbist``, run P6: the
+       outputs meet their budgets; the mode's only miss is the symbol loop
    * - R9
      - The symbol loop had no room for the 5% late derate. 750 ps of logic
        becomes 787 ps and leaves 0 to -25 ps with 170 um of wire.
@@ -117,8 +118,8 @@ Table 1 lists every finding with its failing case, severity, fix and cover.
      - Derate in the budget. The upper table macro of each column is mirrored
        so the address pins meet at mid-column, and the decoder sits at
        mid-height, which cuts the wire to about 115 um.
-     - placement timing of the loop at the slow corner: measured, not yet met.
-       Routing and sign-off timing in every mode: not yet run
+     - sign-off timing, run P6: the loop misses by 31.5 ps at the slow
+       corner (30 endpoints) and meets at the typical and fast corners. Open
    * - R10
      - Code lengths for the table build (2,328 of 4 bits for green with the
        largest cache) had no storage, flip-flops for them push utilization to
@@ -149,7 +150,8 @@ Table 1 lists every finding with its failing case, severity, fix and cover.
      - minor
      - Total corrected. The IR-drop check runs with the heaviest group for the
        chosen ``GROUPS``.
-     - IR-drop run with that group's activity: not yet run
+     - IR-drop run over group G1 of ``+test=mbist``, run P6: 0.91% against
+       3% (an estimate, with typical-only SRAM views)
    * - M4
      - A cache hit on an entry never written reads zero, and the reference
        decoder then inserts zero at index 0, which the plan skipped.
@@ -177,8 +179,8 @@ Table 1 lists every finding with its failing case, severity, fix and cover.
      - ``+test=cache`` (one image writes an entry, 200 later images must read
        it as empty), and every run's first lookups after reset against macro
        models that start unknown. A lookup right after an MBIST run has no
-       run yet, and gate-level runs from random memory contents are not yet
-       run
+       run yet. Gate-level runs from random memory contents pass (sign-off
+       gatesim, run P6)
    * - 2
      - A cache hit with a green code longer than the 8-bit root takes two table
        reads, so a run of such hits gives 0.5 pixels a cycle against the
@@ -201,7 +203,8 @@ Table 1 lists every finding with its failing case, severity, fix and cover.
        other domain's logic uses only its output. The minimum reset lengths
        cover the added stages.
      - ``+test=resets`` (16 offsets across a START crossing for each reset,
-       at two phases of ``fabric_clk``). Sign-off crossing check: not yet run
+       at two phases of ``fabric_clk``). Sign-off crossing check passes in
+       every mode (run P6)
    * - 4
      - The reset ports had no external delay, so a late release can let near
        flip-flops leave reset a cycle before far ones, and a beat accepted in
@@ -213,7 +216,7 @@ Table 1 lists every finding with its failing case, severity, fix and cover.
      - ``+test=resets`` (an access in the first cycle after each release).
        The placement run missed the port-to-flip-flop release by 103 ps, which
        led to the release register of section 3. Sign-off timing in ``func``
-       and ``mbist``: not yet run
+       and ``mbist``, run P6: the releases meet at every corner
 
 3 Changes since the review
 ==========================
@@ -292,6 +295,7 @@ reference model's functions and an arithmetic copy of the table builder.
        8,862 um2, so the routed utilization estimates at 52.7%, not 52%. P4
        is already at 51.6% before the clock tree and hold buffers.
      - minor
-     - Open until the outline is fixed at RTL freeze. At 818 rows the die
-       would be 353.376 x 220.86 um, which gives 52.0%.
-     - The floorplan check at the routed database: not yet run
+     - The outline stays at 813 rows. At 818 rows the die would be
+       353.376 x 220.86 um, which gives 52.0%.
+     - Run P6: 52.7% at the routed database, within the floorplan check's
+       46% to 53%

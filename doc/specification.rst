@@ -33,6 +33,14 @@ parameters) are used unchanged in the RTL, constraints, flow and sign-off
 configuration. Ports, registers and stream formats are specified in the
 Skiff-WLD Interface document.
 
+The RTL is frozen from the first full pass to GDS (runs P5 and P6 of the run
+log). A later RTL change must name the report, review finding or failing test
+that calls for it. Four known faults are left for such changes: the table
+pool's reserve (design review C1), the table builder's rounding (C2), the
+``tkeep`` contiguity check of error 7 (section 8.2), which the bit reader does
+not make, and registers that synthesis merges with an equal one, which keep the
+sign-off comparison of netlist and RTL from closing (run P6).
+
 2 Clocks and resets
 ===================
 
@@ -136,8 +144,10 @@ full by the estimate.
 
 The synthesis report counts 8,862 um2 of standard cells (73,973 cells), which
 is more than the 8,281 um2 used above. With the same allowances the cells come
-to about 10,930 um2 and the utilization at the end to 52.7%. The outline is not
-changed for this, and the routed design gives the final figure.
+to about 10,930 um2 and the utilization at the end to 52.7%. The routed design
+of run P6 has 10,658 um2 of cells (83,598 placed, 6,178 of them hold buffers)
+and 52.7% utilization, so the outline stands: die 351.216 x 219.510 um, core
+349.056 x 217.350 um.
 
 4.2 Macro columns and channels
 ------------------------------
@@ -622,7 +632,9 @@ decoder rejects. Examples are a prefix code that is incomplete or over-full
 transform given twice, color-cache bits outside 1 to 11, and a copy that starts
 before the first pixel of its image or runs past its last. An input beat whose
 ``tkeep`` is not contiguous from bit 0, or a partial beat without ``tlast``, is
-also reported as code 7.
+also reported as code 7. The frozen RTL does not make this check: it reads
+such a beat up to its highest kept byte, with the bytes whose ``tkeep`` is low
+read as zero, and decodes on.
 
 Code 8 is reported when the decoder needs a bit beyond the last byte of the
 packet, that is, when ``tlast`` arrives before the image is complete. Bytes
@@ -1032,9 +1044,9 @@ budget at the slow corner (SS, 0.63 V, 100 C).
 
 The macro figures come from the platform's typical-only view with a 10% derate,
 so they and the margin are estimates. The wire figure is for the 115 um of
-section 4.2, scaled from 70 ps for 110 um. Placement timing of the loop has been
-measured and does not yet meet this budget, and routed timing has not yet been
-run.
+section 4.2, scaled from 70 ps for 110 um. In run P6 the routed loop misses
+by 31.5 ps at the slow corner, with 103 ps on the wire from one table macro's
+read data to its first gate, and meets at the typical and fast corners.
 
 At the ports, after the external delay and the setup uncertainty, about 700 ps
 remain from a west pin to its first register, about 750 ps from the last
@@ -1066,8 +1078,10 @@ Macro power is estimated at 39.3 mW (2.0 mW for each 256x128, 2.5 mW for the
 estimates. The static IR drop must stay within 3% of the supply on each rail
 (19 mV at 0.63 V), measured from the M9 supply pins, in ``func`` and with the
 heaviest MBIST group running (G1 at the default size). This is the block's
-share, and the SoC's drop to those pins adds to it. The IR-drop analysis has
-not yet been run.
+share, and the SoC's drop to those pins adds to it. Run P6 gave 106.8 mW on
+the workload and 0.91% (6.4 mV) of drop on VSS, 0.85% on VDD, and the same
+0.91% over group G1 of the MBIST run. Both are estimates, since the SRAM views
+are typical only and their power is the figure above.
 
 13.4 Memory BIST
 ----------------

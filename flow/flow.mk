@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
          RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(abspath $(FLOW_ODB)) CHECK_PENDING=$(abspath signoff/pending)
 
-.PHONY: synth floorplan place flow-place flow-check flow-final
+.PHONY: synth floorplan place flow-place flow-check flow-final flow-eco
 
 synth:
 	$(ORFS) synth
@@ -47,6 +47,22 @@ flow-check:
 # Through routing, fill and the final report to the GDS
 flow-final:
 	$(ORFS) finish
+
+# ------------------------------------------------------------------------------
+# ECO: timing repair on the routed database, then fill, final report and GDS
+# ------------------------------------------------------------------------------
+
+ECO_VARIANT      ?= eco
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN  ?= 5
+ECO_RESULTS       = $(FLOW_WORK)/results/asap7/skiff_wld/$(ECO_VARIANT)
+
+flow-eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
+	$(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Any other ORFS target, such as orfs-do-2_4_floorplan_pdn or orfs-gui_floorplan
 orfs-%:

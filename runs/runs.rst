@@ -6,9 +6,10 @@ Skiff-WLD run log
 ======
 
 Every implementation run that decided something is listed in table 1, failed
-ones too. Slack is at the slow corner (SS, 0.63 V, 100 C) in ``func`` with
-ideal clocks and placement parasitics, unless the record says otherwise.
-Routing has not been run yet, so overflow and DRC columns are empty.
+ones too. Slack is at the slow corner (SS, 0.63 V, 100 C) in ``func``. Up to P4
+it is with ideal clocks and placement parasitics. P5 and P6 are routed, and
+their slack is sign-off's, with extracted parasitics and propagated clocks, and
+their hold figure is the worst over all modes and corners.
 
 .. table:: Table 1. Runs
 
@@ -21,13 +22,17 @@ Routing has not been run yet, so overflow and DRC columns are empty.
    P3    fbda446   detailed placement    -52.0     -0.42     +23.8      n/a       n/a    9,070           50.2%
    P3a   8522b3e   P3 re-timed (note 2)  -48.7     -0.33     +23.8      n/a       n/a    9,070           50.2%
    P4    802bbcc   detailed placement    +16.5     0.00      +24.9      n/a       n/a    10,124          51.6%
+   P5    78c99ff   GDS, whole sign-off   -3,106    -47.5     -6.3       0         0      10,327          52.2%
+   P6    7fec4dd   GDS, whole sign-off   -31.5     -0.31     +11.1      0         0      10,658          52.7%
    ====  ========  ====================  ========  ========  =========  ========  =====  ==============  ======
 
 Note 1: P1 ran on the working tree between 34182b8 and d11f1cd, before the
 memory-test outputs were gated. Note 2: P3a is P3's placed database timed again
 with the constraints of 8522b3e, which only add the reset-to-handshake false
 path. P1's hold figure is at the fast corner. Those of P3, P3a and P4 are at the slow corner, so they say
-nothing about hold at the fast corner.
+nothing about hold at the fast corner. P5's WNS is the scan ports' 4 ns budget
+against the core clock; without those paths it was -21.4 ps. DRC is the
+router's count and sign-off's deck, both zero.
 
 2 Records
 =========
@@ -269,3 +274,105 @@ extracted final database).
 
 Sign-off's own port-skew figure was 39.5 ps against the 62.5 ps allowed, and
 every port register group passed.
+
+P6. Second full pass
+--------------------
+
+P6 is P5 with the fixes listed there, rebuilt from global placement. The flow
+took about 80 minutes on 8 threads. Global routing again had no overflow, and
+detailed routing ended with no violation. The stitching added 32 port buffers
+and 32 ``test_mode`` gates, and ``port_buffers.tcl`` 8 more buffers. With the
+20 ps hold margin the clock-tree stage inserted 6,178 hold buffers (1,620 in
+P5), and utilization rose from 52.2% to 52.7%. Sign-off ran in 21 minutes
+with 8 cores::
+
+   SIGNOFF FAIL skiff_wld (not signed off): 23 passed; failed: rtl, slack,
+   clocks, electrical; open: goals
+
+Table 6 compares the two passes.
+
+.. table:: Table 6. Sign-off of P5 and P6
+
+   ==========================  ========================  ========================
+   Check                       P5                        P6
+   ==========================  ========================  ========================
+   ``slack``, setup SS         -3,106 ps (scan ports)    -31.5 ps, 30 endpoints
+   ``slack``, hold             -6.3 ps                   +11.1 ps (FF)
+   ``slack``, shift            hold -6.3 ps              met (setup +1.80 ns)
+   ``clocks``, slew TT         95.4 ps, 25 pins          79.4 ps, 5 pins
+   ``electrical``              7 ports, 5 slews          16 slews at FF
+   ``structure``               32 unread inputs          pass
+   ``crossings``               89 unlisted               pass
+   ``rtl``                     fail                      fail
+   Port skew (limit 62.5)      39.5 ps                   34.9 ps
+   Power, workload             106.5 mW                  106.8 mW
+   IR drop, workload           0.91%                     0.91%
+   ==========================  ========================  ========================
+
+What is still open, each with its row in ``signoff/pending``:
+
+* ``slack``: ``setup/func/SS -0.031484 ns, u_table_ram[1].u_sram.u_macro/rd_out[27]
+  to u_table_ram[3].u_sram.u_macro/addr_in[3]; 30 of 21014 endpoints miss``.
+  The symbol loop from one table macro's read data to another's address is
+  the only functional miss. It was -21.4 ps in P5 and -31.5 ps here, so the
+  20 ps setup margin of the repair did not help and the loop moves by tens of
+  picoseconds from run to run, as P3a and P4 showed at placement. The
+  fast and typical corners meet setup (+80.9 and +65.4 ps).
+* ``clocks``: ``slew/func/TT 79.433 ps (at most 60),
+  u_mbist_row.test_active[1]/CLK; 5 of 9229 pins over``. The SRAM buffers took
+  the macro pins off the list; five flip-flops of the gated MBIST tree remain.
+* ``electrical``: ``slew/func/FF 16 pins over; worst _097001_/A2 0.3224 ns (at
+  most 0.32)``, 0.8% over the limit at the fast corner.
+* ``rtl``: ``576 of 9328 registers' next states differ from the RTL`` and
+  ``1123 of 2598 macro inputs``. A trace of the first points found no logic
+  difference: synthesis keeps one flip-flop where the RTL has several with
+  the same next state (``dec_flush`` and ``halt_q`` in ``header_parser``, the
+  three ``test_active`` bits of ``u_mbist_row`` whose ``select`` is all ones,
+  the ``m_axis_tkeep`` bits), and the check, comparing register by register,
+  leaves each lost register free. Evaluated on random values of their leaf
+  registers with the merges tied, 53 of the 60 points traced were equal and
+  the other 7 came from a register that synthesis removed as constant. The
+  rest were not traced one by one. ``equiv`` (final against synthesized
+  netlist) and ``gatesim`` pass.
+
+The ECO stage ``flow/eco.tcl`` (``make flow-eco``) was run once on P6's routed
+database with extracted parasitics. Its repair reached +7.1 ps on the symbol
+loop with 19 resized cells and 10 pin swaps, and 48 nets lost their wires for
+rerouting. The detailed router was then killed for memory (exit 137, 17.9 GB
+at 10% of its first pass) while the sign-off run used the machine too, so
+there is no routed ECO result yet, and ``make signoff`` does not include the
+stage.
+
+Table 7 gives the project's own steps of ``make signoff`` on P6, each of which
+passed, and table 8 the clock report.
+
+.. table:: Table 7. Project scripts on P6
+
+   ==============================  ============================================
+   Step                            Result
+   ==============================  ============================================
+   MBIST IR run (group G1)         107.4 mW, drop 0.91% on VSS, 0.86% on VDD
+   Floorplan check, final          aspect 1.600, utilization 52.7%, SLVT 7.2%
+                                   of 83,598 cells, 16 chains, 1,830 of 5,488
+                                   M7 tracks free, every item passed
+   Scan shift (``scan-sim``)       16 of 16 chains, 607 or 608 and 111 long
+   MBIST count (``mbist-sim``)     see below
+   Four-state run                  see below
+   Hand-off views                  see below
+   ==============================  ============================================
+
+.. table:: Table 8. P6 clock arrival by group, ps, with the SDC's derates
+
+   ==========================  =====  =========  =========  =========  =========
+   Group                       Pins   SS mean    SS spread  FF mean    FF spread
+   ==========================  =====  =========  =========  =========  =========
+   ``core_clk`` registers      9116   414.6      66.1       259.3      71.3
+   ``fabric_clk`` registers    113    104.0      6.1        62.7       6.7
+   SRAM clock pins             20     426.8      44.2       268.7      40.0
+   Bitstream input registers   144    440.6      25.3       282.7      24.9
+   Pixel output registers      69     415.2      14.7       260.6      14.3
+   AHB input registers         29     103.6      6.1        62.3       6.7
+   ==========================  =====  =========  =========  =========  =========
+
+The SRAM clock pins now sit 12 ps after the registers' mean at the slow corner
+(33 ps in P5), with a spread of 44 ps (66 ps in P5).

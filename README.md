@@ -9,51 +9,67 @@ level, `skiff_wld`, in ASAP7 at 800 MHz, with 20 SRAM macros at the default of
 eight prefix-code groups (`GROUPS` = 8), implemented with
 OpenROAD-flow-scripts through the project's own Tcl hooks.
 
-![Placed layout, run P4](runs/p4_placed.png)
+![Routed layout, run P6](runs/p6_final.png)
 
-The picture is run P4 after detailed placement, with scan flip-flops: SRAM columns on the north
-edge, decoder logic in the channels and the south band, flip-flops in orange.
+The picture is run P6's final database: SRAM columns on the north edge, the
+decoder in the channels and the south band, flip-flops in orange.
 
 ## Status
 
-The design is not signed off. The RTL, the reference model, the testbench
-and the flow through detailed placement with scan flip-flops are in place.
-Chain stitching, clock tree, routing, GDS and the whole sign-off run have not
-been done yet, and the RTL is not frozen. Figures below come from the runs named, on the commits that
-runs/runs.rst gives.
+The design is not signed off. It has been taken to GDS twice (runs P5 and P6)
+and the whole sign-off has run on both, in the three modes `func`, `shift` and
+`mbist` at the slow, typical and fast corners. The last verdict, on P6
+(commit 7fec4dd), is SIGNOFF FAIL, with four checks failing: `slack` (the
+symbol loop misses setup by 31.5 ps at the slow corner), `clocks` (five MBIST
+clock pins at 79 ps against 60), `electrical` (16 pins at 0.3224 ns against
+0.32 at the fast corner) and `rtl` (registers that synthesis merged). Each
+miss stands in `signoff/pending` with its figure, so the next run reads
+SIGNOFF OPEN until they are closed. The RTL is frozen (specification, section
+1). Figures come from the runs named, on the commits that runs/runs.rst gives.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS 0.63 V 100 C | placed WNS +16.5 ps with scan flip-flops (ideal clocks); -48.7 ps in P3a without scan | P4, 802bbcc | open until routed; the symbol loop moves by about 65 ps between placements |
-| Fabric clock 400 MHz | met at placement | P4 | open until routed |
-| Hold, 8 ps uncertainty | not yet timed at the fast corner | | open |
-| Pixels bit-exact with libwebp | 100 valid cases equal in the model; every bench run passes on RTL | model tests, sign-off bench | met on RTL |
-| At least 0.5 pixels a cycle over the workload | 0.648 | sign-off bench, fbda446 | met on RTL |
-| One pixel a cycle inside copies and cache hits | 0.9995 | sign-off bench, fbda446 | open (listed) |
-| MBIST March C- within 45,000 cycles | 25,622 | sign-off bench, fbda446 | met on RTL |
-| SLVT at most 25% of cells | 8.2% | P4 | met at placement |
-| Outline 1.6:1 at 52% | 1.600, 51.6% at placement | P4 | open until routed |
-| Full scan, at most 16 chains | 9,129 scan flip-flops, chains not stitched | P4 | open |
-| Static IR drop 3% per rail | not run | | open |
-| Cells (plan about 50,000) | 74,026 at synthesis | S1 | ceiling is 100,000 |
+| Core clock 800 MHz, setup at SS 0.63 V 100 C | WNS -31.5 ps, 30 endpoints (symbol loop); +65.4 ps at TT, +80.9 ps at FF | P6 sign-off | open |
+| Fabric clock 400 MHz | met | P6 sign-off | met |
+| Hold, 8 ps uncertainty, every mode and corner | +11.1 ps worst (FF) | P6 sign-off | met |
+| Scan shift 100 MHz | setup +1.80 ns, hold +11.1 ps | P6 sign-off | met |
+| Port budgets and port-register skew | 34.9 ps against 62.5 ps | P6 sign-off | met |
+| Pixels bit-exact with libwebp | model equal on 100 valid cases; bench passes on RTL, synthesized and final netlists | P6 sign-off (bench, gatesim) | met |
+| At least 0.5 pixels a cycle over the workload | 0.652 | P6 sign-off | met |
+| One pixel a cycle inside copies and cache hits | 0.9995 | P6 sign-off | open (listed) |
+| MBIST March C- within 45,000 cycles | 25,622 on the routed netlist | P6 `make mbist-sim` | met |
+| SLVT at most 25% of cells | see runs/runs.rst, table 7 | P6 floorplan check | met |
+| Outline 1.6:1 at 52% | die 351.216 x 219.510 um, core 349.056 x 217.350 um, 52.7% | P6 sign-off | met |
+| Layers M1 to M7, one M7 track in three free | 1,830 of 5,488 M7 tracks kept free, no signal above M7 | P6 floorplan check, sign-off routing | met |
+| Full scan, at most 16 chains | 9,225 scan flip-flops in 16 chains, shifted on the routed netlist | P6 | met |
+| Static IR drop 3% per rail | 0.91% on the workload and with MBIST group G1 (estimates: typical-only SRAM views) | P6 sign-off | met |
+| Cells (plan about 50,000, ceiling 100,000) | 74,214 at synthesis, 83,598 placed | P6 sign-off | within the ceiling |
 
-Closed: lock, design and bench groups of sign-off; mutants (28 of 30 over all
-modules, 16 of 20 in control logic); the early sign-off run on the placed
-database (constraints, exceptions, SDC and taps); the floorplan check except
-scan chains.
+Closed: lock, design, bench, coverage (99.4% of lines, 97.4% of branches),
+mutants (29 of 30 over all modules, 18 of 20 in control logic), gatesim,
+size, equiv, structure, crossings, placement, macros, grid, routing, drc, lvs
+(the kit has no LVS deck, so metal is traced to the cells' pins and the SRAMs
+are black boxes), power, IR drop, corners, parasitics, constraints, SDC and
+exceptions; the floorplan and scan check, the scan shift through all 16
+chains, the MBIST count on the routed netlist, the four-state run and the
+clock report.
 
-Open: scan chain stitching and buffering of `test_se`; clock tree; routing,
-GDS and DRC/LVS; timing in every mode at both corners with extracted parasitics; power and IR drop;
-gate-level simulation, equivalence and crossings checks; coverage; the copy
-rate (0.9995 against 1.0); three mutant survivors that no port-level test
-reaches yet (in `code_reader`, `backref_engine` twice); the symbol loop's
-margin, which was -48.7 ps in P3a and +16.5 ps in P4. A cache hit whose code
-is longer than its table's root takes two cycles, and the table pool's reserve
-refuses wide roots more often than the pool needs (review finding C1). The
-table builder also rounds table sizes where the reference model does not, so
-the two can disagree on a pool overflow at the boundary (C2). The outline,
-sized from an early cell area, estimates at 52.7% at the routed database (C4).
-The misses that sign-off knows stand in `signoff/pending`.
+Open:
+- setup in the symbol loop (-31.5 ps at SS). The ECO stage
+  (`make flow-eco`) repaired it to +7.1 ps on extracted parasitics, but its
+  detailed routing has not completed, so no ECO result is signed.
+- clock slew at five flip-flops of the gated MBIST tree (79 ps against 60);
+  slew at 16 pins at the fast corner (0.8% over).
+- the `rtl` check, which fails on registers that synthesis merged with an
+  equal one; equiv and gatesim pass.
+- the copy rate (0.9995 against 1.0); one-pixel copies with a one-symbol
+  distance code take four cycles where the plan gives two.
+- review findings C1 (the table pool's reserve refuses wide roots more often
+  than the pool needs, so some cache-hit runs take two cycles a pixel) and C2
+  (the table builder rounds table sizes where the reference model does not);
+  the bit reader does not flag a non-contiguous `tkeep` as error 7.
+- one mutant survivor in all modules (the MBIST sequencer's table start) and
+  two in control logic (table builder, backward-reference engine).
 
 ## Layout of the repository
 
@@ -64,20 +80,20 @@ The misses that sign-off knows stand in `signoff/pending`.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference decoder, the case generator and the directed-file writer |
 | `tests/cases/` | generated test files (the project's own; `tests/fixtures/` would hold outside files, and there are none) |
-| `constraints/` | SDC for the modes `func`, `shift` and `mbist` |
-| `flow/` | flow settings and hooks: macros, pins, power grid, M7 tracks, placement gate, clock tree |
-| `scripts/` | the floorplan and scan check, and the layout picture |
+| `constraints/` | SDC for the modes `func`, `shift` and `mbist`, and the flow's SDC |
+| `flow/` | flow settings and hooks: scan replacement and stitching, macros, pins, power grid, M7 tracks, port buffers, clock tree, ECO, hand-off views |
+| `scripts/` | floorplan and scan check, clock report, netlist simulations (scan shift, MBIST), four-state run, layout picture |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes and the design review |
-| `runs/` | run table, records and the layout picture |
+| `runs/` | run table and records, recorded sign-off figures, the layout picture |
 
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off: only SIGNOFF
 PASS is signed off. It also uses OpenROAD-flow-scripts with the ASAP7
-platform, Yosys with read_slang, Verilator, OpenROAD, Python 3 with Pillow
-(whose bundled libwebp is the reference decoder and encoder), NumPy and
-pytest.
+platform, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, Python 3
+with Pillow (whose bundled libwebp is the reference decoder and encoder),
+NumPy and pytest.
 
 ## Building and testing
 
@@ -86,11 +102,16 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests against libwebp, `signoff run --only
-lock,design,bench,mutants`, the flow through detailed placement followed by the
-floorplan check, and `signoff run --early` on the placed database. It takes
-about 25 minutes on 8 cores.
+lock,design,bench,coverage,mutants`, the flow through detailed placement
+(with scan chains) followed by the floorplan check, and `signoff run --early`
+on the placed database. It takes about 25 minutes on 8 cores.
 
-Other targets: `make cases` regenerates `tests/cases/`, `make bench` runs the
-bench alone, `make synth`, `make floorplan` and `make place` run the flow
-stages, `make picture` draws the placed layout, and `make signoff` runs the
-whole sign-off (it needs a routed database, which the flow does not build yet).
+`make signoff` builds the design from a clean checkout to GDS (about 80
+minutes on 8 threads, 31 GB at its peak), runs the whole sign-off, the IR-drop
+run with MBIST group G1, the floorplan check on the final database, the clock
+report, the scan shift and MBIST simulations of the routed netlist, the
+four-state run and the hand-off views, and lists each step's verdict in
+`build/signoff/steps.txt`. `make handoff` writes the GDS, LEF abstract,
+Liberty and SPEF for the slow and fast corners, netlist and SDC into
+`build/handoff/`. Other targets: `make cases`, `make bench`, `make synth`,
+`make place`, `make flow-eco`, `make picture`.
