@@ -356,9 +356,12 @@ passed, and table 8 the clock report.
                                    of 83,598 cells, 16 chains, 1,830 of 5,488
                                    M7 tracks free, every item passed
    Scan shift (``scan-sim``)       16 of 16 chains, 607 or 608 and 111 long
-   MBIST count (``mbist-sim``)     see below
-   Four-state run                  see below
-   Hand-off views                  see below
+   MBIST count (``mbist-sim``)     25,622 cycles on the routed netlist,
+                                   against 45,000, and BENCH PASS
+   Four-state run                  no control output unknown, RTL and generic
+                                   netlist views
+   Hand-off views                  LEF, Liberty and SPEF for slow and fast,
+                                   netlist, three SDCs, GDS
    ==============================  ============================================
 
 .. table:: Table 8. P6 clock arrival by group, ps, with the SDC's derates
