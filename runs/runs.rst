@@ -339,9 +339,14 @@ The ECO stage ``flow/eco.tcl`` (``make flow-eco``) was run once on P6's routed
 database with extracted parasitics. Its repair reached +7.1 ps on the symbol
 loop with 19 resized cells and 10 pin swaps, and 48 nets lost their wires for
 rerouting. The detailed router was then killed for memory (exit 137, 17.9 GB
-at 10% of its first pass) while the sign-off run used the machine too, so
-there is no routed ECO result yet, and ``make signoff`` does not include the
-stage.
+at 10% of its first pass) while the sign-off run used the machine too. A
+second trial ran alone. Its router assigned tracks for 365,245 vertical wires,
+that is for every net and not only the 48, and stood at 2,285,298 violations
+at 90% of its first pass after 12 minutes and 35.6 GB, so it was stopped. The
+incremental global route hands the detailed router a guide for every net while
+the old wires stay in place. The stage must either give guides to the touched
+nets alone or remove every wire and route again from the guides. There is no
+routed ECO result, and ``make signoff`` does not include the stage.
 
 Table 7 gives the project's own steps of ``make signoff`` on P6, each of which
 passed, and table 8 the clock report.

@@ -57,7 +57,8 @@ clock report.
 Open:
 - setup in the symbol loop (-31.5 ps at SS). The ECO stage
   (`make flow-eco`) repaired it to +7.1 ps on extracted parasitics, but its
-  detailed routing has not completed, so no ECO result is signed.
+  detailed routing reroutes every net over the old wires and does not
+  converge, so there is no routed ECO result.
 - clock slew at five flip-flops of the gated MBIST tree (79 ps against 60);
   slew at 16 pins at the fast corner (0.8% over).
 - the `rtl` check, which fails on registers that synthesis merged with an
