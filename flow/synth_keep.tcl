@@ -18,12 +18,18 @@ memory_map -rom-only
 # in both states it loads, so opt_dff would replace them with ties. Their
 # flip-flops become library cells here, which no later pass folds, named
 # after the register as the flow's own renaming names the others. The cell
-# is the one dfflibmap chooses for every other register, with D inverted so
-# that QN drives the register's net.
+# is the one dfflibmap chooses for every other register, and as there its D
+# is the register's next state and an inverter on QN drives the register's
+# net: the cell then holds the register's value, not its inverse. (With D
+# inverted and QN on the net, as in run P9, the sign-off's rtl check paired
+# each cell with the RTL register and found all 267 registers downstream
+# differing.)
 set constant_map [file join $::env(OBJECTS_DIR) synth_keep_map.v]
 set stream [open $constant_map w]
 puts $stream {module \$_DFF_P_ (input D, input C, output Q);
-  DFFHQNx1_ASAP7_75t_L _TECHMAP_REPLACE_ (.CLK(C), .D(~D), .QN(Q));
+  wire state_n;
+  DFFHQNx1_ASAP7_75t_L _TECHMAP_REPLACE_ (.CLK(C), .D(D), .QN(state_n));
+  assign Q = ~state_n;
 endmodule}
 close $stream
 
