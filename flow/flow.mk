@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
          RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(abspath $(FLOW_ODB)) CHECK_PENDING=$(abspath signoff/pending)
 
-.PHONY: synth floorplan place flow-place flow-check flow-final flow-eco
+.PHONY: synth floorplan place flow-place flow-check flow-final flow-eco flow-eco-hold
 
 synth:
 	$(ORFS) synth
@@ -64,6 +64,32 @@ flow-eco:
 	  $(FLOW_WORK)/reports/asap7/skiff_wld/$(ECO_VARIANT)/
 	$(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# Hold only: a setup guard at the slow corner, threshold swaps at the fast
+# corner in each mode, a setup check at the slow corner, then fill, final
+# report and GDS. No wire is rerouted.
+ECO_HOLD_MODES  ?= func shift mbist
+ECO_SETUP_GUARD ?= 20
+ECO_HOLD_SPEF    = $(abspath $(ECO_RESULTS))/5_2_eco.spef
+ECO_GUARD_FILE   = $(abspath $(ECO_RESULTS))/5_2_eco_guard.txt
+ECO_HOLD_RUN     = $(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl \
+                     ECO_ODB=$(abspath $(ECO_RESULTS))/5_2_route.odb ECO_SPEF=$(ECO_HOLD_SPEF) \
+                     ECO_GUARD_FILE=$(ECO_GUARD_FILE) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) \
+                     ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+flow-eco-hold:
+	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/reports/asap7/skiff_wld/$(ECO_VARIANT)
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
+	cp $(FLOW_WORK)/reports/asap7/skiff_wld/$(FLOW_VARIANT)/scan_chains.txt \
+	  $(FLOW_WORK)/reports/asap7/skiff_wld/$(ECO_VARIANT)/
+	rm -f $(ECO_HOLD_SPEF) $(ECO_GUARD_FILE)
+	for step in guard:slow swap:fast check:slow; do \
+	  for mode in $(ECO_HOLD_MODES); do \
+	    $(ECO_HOLD_RUN) RUN_LOG_NAME_STEM=5_2_eco_hold_$${step%%:*}_$$mode \
+	      ECO_STEP=$${step%%:*} ECO_CORNER=$${step##*:} ECO_MODE=$$mode || exit 1; \
+	  done; \
+	done
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # ------------------------------------------------------------------------------
