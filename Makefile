@@ -69,11 +69,13 @@ FINAL_SPEF     = $(FLOW_RESULTS)/6_final.spef
 SIGNOFF_STEPS  = signoff-run signoff-ir-mbist check-final clock-report \
                  scan-sim mbist-sim four-state handoff handoff-load-test
 
+# The ECO stage fixes the last hold misses, and the steps judge its result.
 signoff:
 	$(MAKE) flow-final FLOW_CORES=8
-	$(MAKE) signoff-steps
+	$(MAKE) flow-eco-hold FLOW_CORES=8
+	$(MAKE) signoff-steps FLOW_VARIANT=eco
 
-# The steps alone, on a finished variant (FLOW_VARIANT=eco after make flow-eco)
+# The steps alone, on a finished variant (FLOW_VARIANT=base for the layout before the ECO stage)
 signoff-steps:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/steps.txt
