@@ -6,7 +6,7 @@ Skiff-WLD WebP Lossless Decoder: Integration Notes
 =======
 
 Skiff-WLD (``skiff_wld``) is a hard block of 355.968 x 222.480 um (79,196 um2,
-824 rows of 0.27 um) in ASAP7 that decodes WebP lossless files into ARGB
+816 rows of 0.27 um) in ASAP7 that decodes WebP lossless files into ARGB
 pixels. The SoC has one instance. The DMA feeds it from the west, the frame
 writer takes its pixels on the east, and the AHB-Lite fabric, interrupt,
 clocks, resets and test ports meet it on the south edge. The block uses M1 to
@@ -14,10 +14,10 @@ M7 for signals, with one M7 track in three left free for the SoC, and M8 and
 M9 for its supply. Ports and registers are specified in the Skiff-WLD
 Interface, and behaviour, limits and budgets in the Skiff-WLD Specification.
 
-The figures in these notes come from run P9, the final layout of commit
-202dba8, and its sign-off. P9 is not signed off, and its views are not a
-release, because the RTL has changed since 202dba8. Section 9 lists what P9
-misses.
+The figures in these notes come from run P10, the final layout of commit
+da39ca0, and its sign-off. P10 was built as release 1.0, but its sign-off
+fails on one hold path at the fast corner, so it is not signed off. Section 9
+lists what P10 misses.
 
 2 Clocks and port timing
 ========================
@@ -38,41 +38,42 @@ the ports are clocked at about the block's mean arrival. Signals that meet the
 block at a port are expected from a register near that edge.
 
 Table 1 gives the budgets with the clock arrival at the block's own port
-registers, from the clock report of P9 (``scripts/clock_report.tcl`` on the
+registers, from the clock report of P10 (``scripts/clock_report.tcl`` on the
 extracted final layout). These arrivals count from the clock pin and include
 the ``BUFx2_ASAP7_75t_R`` that the block's constraints put on the pin and the
 5% derates.
 
-.. table:: Table 1. Port budgets and clock arrival at the port registers, run P9
+.. table:: Table 1. Port budgets and clock arrival at the port registers, run P10
 
    ===============================  ==============  ======  =========  ===============  ===============
    Ports                            Clock           Budget  Registers  SS mean, spread  FF mean, spread
                                                     (ns)               (ps)             (ps)
    ===============================  ==============  ======  =========  ===============  ===============
-   ``s_axis_t*`` inputs             ``core_clk``    0.5     160        439.7, 29.0      282.2, 30.2
-   ``s_axis_tready``                ``core_clk``    0.5     1          422.2            263.5
-   ``m_axis_t*`` outputs            ``core_clk``    0.45    75         426.9, 7.0       274.7, 6.9
-   ``m_axis_tready``                ``core_clk``    0.45    185        421.9, 32.6      269.7, 33.3
+   ``s_axis_t*`` inputs             ``core_clk``    0.5     160        430.7, 29.4      274.2, 28.1
+   ``s_axis_tready``                ``core_clk``    0.5     1          409.7            254.3
+   ``m_axis_t*`` outputs            ``core_clk``    0.45    75         429.0, 8.1       277.5, 8.2
+   ``m_axis_tready``                ``core_clk``    0.45    185        425.2, 26.6      273.5, 27.8
    ``core_rst_n``                   ``core_clk``    0.5
-   AHB-Lite inputs                  ``fabric_clk``  1.1     27         109.8, 4.8       63.1, 5.0
-   AHB-Lite outputs, ``irq``        ``fabric_clk``  1.1     4          110.5, 1.7       63.8, 1.9
+   AHB-Lite inputs                  ``fabric_clk``  1.1     27         108.8, 2.7       62.7, 2.8
+   AHB-Lite outputs, ``irq``        ``fabric_clk``  1.1     3          108.8, 1.5       62.6, 1.4
    ``fabric_rst_n``                 ``fabric_clk``  1.1
    test ports                       see the         4.0
                                     Interface
-   all ``core_clk`` registers       ``core_clk``            9,199      409.5, 66.3      255.0, 63.6
-   all ``fabric_clk`` registers     ``fabric_clk``          110        110.1, 7.2       63.4, 7.2
+   all ``core_clk`` registers       ``core_clk``            9,256      411.0, 57.5      257.2, 64.7
+   all ``fabric_clk`` registers     ``fabric_clk``          110        109.0, 4.8       62.9, 4.8
    ===============================  ==============  ======  =========  ===============  ===============
 
-The port registers of each stream sit within 31 ps of the mean of all
-``core_clk`` registers at the slow corner, and those of the AHB-Lite port
-within 1 ps of the ``fabric_clk`` mean. The 20 SRAM clock pins arrive within
-20 ps of the mean of the registers at the other end of their paths at the slow
-corner (-19.2 to +16.1 ps), which the clock report checks.
+The port registers of each stream sit within 20 ps of the mean of all
+``core_clk`` registers at the slow corner (19.7 ps for the bitstream inputs),
+and those of the AHB-Lite port within 1 ps of the ``fabric_clk`` mean. The 20
+SRAM clock pins arrive within 20 ps of the mean of the registers at the other
+end of their paths at the slow corner (-12.9 to +10.8 ps), which the clock
+report checks.
 
 The timing models give the insertion delay from an ideal edge at the pin, as
-clock tree paths: 287.2 to 362.4 ps for a rising ``core_clk`` at the slow
-corner and 188.6 to 257.1 ps at the fast corner, and 60.1 to 70.8 ps and 40.1
-to 49.3 ps for ``fabric_clk`` (P9's models). The SoC must time the block with
+clock tree paths: 289.8 to 357.9 ps for a rising ``core_clk`` at the slow
+corner and 185.5 to 255.2 ps at the fast corner, and 61.0 to 69.5 ps and 40.9
+to 47.9 ps for ``fabric_clk`` (P10's models). The SoC must time the block with
 propagated clocks, because with an ideal clock OpenSTA takes this insertion
 out of every arc of the model (section 8.2). The clock pins should be driven
 by a strong buffer close to the pin, since the models do not follow the slew
@@ -144,11 +145,10 @@ centre of each group.
        ``test_mbist_macro[4:0]``
 
 Every pin's layer and position is given in ``doc/skiff_wld_pins.csv``, which
-``scripts/pin_table.tcl`` (``make pin-table``) exported from the placed
-database of run P8. P8 and P9 share the outline and ``flow/pins.tcl``, so the
-table holds for P9 too. This was checked by a query of P9's final database
-(``6_final.odb``), in which all 284 signal pins are placed FIRM on the layer
-and at the centre that the table gives.
+``scripts/pin_table.tcl`` (``make pin-table``) exported from the final
+database of run P10 (``6_final.odb``). Its 284 rows are the same as those of
+the previous table, exported from the placed database of run P8, so no pin
+has moved. In P10's final database all 284 signal pins are placed FIRM.
 
 The north edge has no pins. ``core_clk`` and ``core_rst_n`` sit a little west of
 the middle of the south edge, where the clock tree starts. ``core_rst_n`` gates
@@ -161,9 +161,9 @@ without a register, and the west side has the tighter budget.
 M7 tracks run north-south at a pitch of 0.064 um from x = 0.016 um, 5,562 of
 them across the block. Every third track, at x = 0.016 + 0.192 k um (k = 0 to
 1,853), is free over the full height of the block for SoC buses that cross it,
-which is 1,854 tracks. The LEF abstract leaves these tracks open and obstructs
-the rest of M1 to M7. M8 and M9 carry the block's supply grid and must not be
-used for SoC signals over the block.
+which is 1,854 tracks. The LEF abstract of P10 leaves these tracks open and
+obstructs the rest of M1 to M7. M8 and M9 carry the block's supply grid and
+must not be used for SoC signals over the block.
 
 The block must be placed so that the SoC's M7 tracks fall on its own. With the
 platform's M7 grid (offset 0.016 um, pitch 0.064 um) that is any x origin that
@@ -176,15 +176,15 @@ of 0.064 um.
 6 Supplies
 ==========
 
-``VDD`` and ``VSS`` are pins on the block's M9 straps, 33 for each, 1.6 um wide
-at a pitch of 10.8 um, which run north-south over the core from y = 1.07 um to
-y = 221.41 um. The LEF abstract gives their positions. The SoC must land its
-supply on every strap.
+``VDD`` and ``VSS`` are pins on the block's M9 straps, 33 for each in P10,
+1.6 um wide at a pitch of 10.8 um, which run north-south over the core from
+y = 1.07 um to y = 221.41 um. The LEF abstract gives their positions. The SoC
+must land its supply on every strap.
 
 6.1 Power
 ---------
 
-Table 3 gives the power that sign-off measured on P9 at the typical corner
+Table 3 gives the power that sign-off measured on P10 at the typical corner
 (0.70 V), with parasitics extracted from the final layout and the switching
 activity of two testbench runs. The workload run (``+test=workload``) decodes
 the ten images of the sustained workload one after another, and the power is
@@ -192,19 +192,19 @@ averaged over the window that the testbench reports for them. The MBIST run
 (``+test=mbist``) is averaged over a window inside group G1, the eight window
 macros, which is the heaviest group at ``GROUPS`` = 8.
 
-.. table:: Table 3. Power, run P9, typical corner (mW, estimates)
+.. table:: Table 3. Power, run P10, typical corner (mW, estimates)
 
    ==============================  ==================  =====  ======  =====  ==========  =============
    Activity                        Window (ns)         Total  Macros  Clock  Sequential  Combinational
    ==============================  ==================  =====  ======  =====  ==========  =============
-   workload, ten images            2,802 to 74,333     107.3  85.0    11.0   9.2         2.1
-   MBIST, group G1                 62,035 to 65,204    107.5  86.1    11.3   9.3         0.8
+   workload, ten images            2,802 to 74,183     107.8  85.0    11.3   9.2         2.2
+   MBIST, group G1                 62,032 to 65,201    107.8  86.0    11.5   9.4         0.9
    ==============================  ==================  =====  ======  =====  ==========  =============
 
 The macro figures hold the specification's estimate of 39.3 mW for the 20
 macros, and the rest comes from the typical-only macro views' own tables
-(45.7 mW on the workload, 46.8 mW in G1). Both totals are therefore estimates.
-Leakage is 2.7 mW of each total.
+(45.7 mW on the workload, 46.7 mW in G1). Both totals are therefore
+estimates. Leakage is 2.7 mW of each total.
 
 6.2 Static IR drop
 ------------------
@@ -216,19 +216,20 @@ drop from its bumps down to the M9 pins adds to the block's. If the SoC holds
 the sum to 3%, table 4 gives what is left to its grid. The drop along a strap
 between the SoC's landing points falls in the SoC's share.
 
-.. table:: Table 4. Static IR drop, run P9 (estimates, typical-only macro views)
+.. table:: Table 4. Static IR drop, run P10 (estimates, typical-only macro views)
 
    ===============  ===============  ================  =========================  ============================
    Activity         VDD drop         VSS drop          Left to the SoC at 0.70 V  Left to the SoC at 0.63 V
    ===============  ===============  ================  =========================  ============================
-   workload         5.23 mV (0.75%)  10.25 mV (1.46%)  15.8 mV VDD, 10.8 mV VSS   13.7 mV VDD, 8.7 mV VSS
-   MBIST, G1        5.20 mV (0.74%)  9.90 mV (1.41%)   15.8 mV VDD, 11.1 mV VSS   13.7 mV VDD, 9.0 mV VSS
+   workload         5.94 mV (0.85%)  6.51 mV (0.93%)   15.1 mV VDD, 14.5 mV VSS   13.0 mV VDD, 12.4 mV VSS
+   MBIST, G1        5.95 mV (0.85%)  6.42 mV (0.92%)   15.0 mV VDD, 14.6 mV VSS   12.9 mV VDD, 12.5 mV VSS
    ===============  ===============  ================  =========================  ============================
 
 In both runs the worst VDD point is the ``core_clk`` clock buffer
-``clkbuf_6_58_0_core_clk_regs`` at (281.0, 140.7) um and the worst VSS point
-the leaf buffer ``clkbuf_leaf_21_core_clk_regs`` at (67.4, 51.3) um. VSS
-leaves the SoC the smaller share, 8.7 mV at the slow corner's supply.
+``clkbuf_6_57_0_core_clk_regs`` at (281.0, 146.1) um and the worst VSS point
+the macro clock buffer ``clkbuf_macro_12`` at (281.0, 137.7) um. VSS leaves
+the SoC the smaller share, 12.4 mV at the slow corner's supply on the
+workload.
 
 7 Memory BIST run sequence
 ==========================
@@ -266,7 +267,7 @@ After a run the block clears its color cache (2,048 ``core_clk`` cycles) before
 the next decode reads input. Macro numbers are in the Skiff-WLD Specification,
 section 7.
 
-Both sequences were run as written above on P9's routed netlist
+Both sequences were run as written above on P10's routed netlist
 (``6_final.v``) with ``make mbist-sequence``, in one simulation after both
 resets at their minimum length: first from the test ports, then over
 AHB-Lite. The ASAP7 cells are modelled from their Liberty functions and the
@@ -276,7 +277,7 @@ ports runs from the ``core_clk`` edge after ``test_mbist`` rises to the edge
 at which ``test_mbist_done`` is seen high, and the count over AHB-Lite from
 the end of the MBIST_START write to the edge at which ``irq`` is seen high.
 
-.. table:: Table 5. MBIST run sequence on P9's routed netlist
+.. table:: Table 5. MBIST run sequence on P10's routed netlist
 
    ==========================  =====  ===========================  ==============================  ======
    Macro held stuck            Group  Test ports                   AHB-Lite                        Result
@@ -291,10 +292,11 @@ the end of the MBIST_START write to the edge at which ``irq`` is seen high.
 
 Every run ends within 57% of the limit. Macro numbers 9 and 18 set every bit of
 ``test_mbist_macro`` between them. ``make mbist-sim`` runs the testbench's own
-MBIST cycle count (25,622 cycles on P9's routed netlist) and then this
+MBIST cycle count (25,622 cycles on P10's routed netlist) and then this
 sequence, and the sign-off steps run it. The sign-off's gate-level runs of the
 testbench's MBIST cases, clean and with ``u_table_ram[1]`` (macro 1, G0) or
-``u_window_ram[5]`` held stuck, also passed on P9's final netlist.
+``u_window_ram[5]`` held stuck, also passed on P10's final netlist from all
+four start states.
 
 8 Hand-off views
 ================
@@ -366,40 +368,52 @@ a signal pin, when no M7 channel is free, when a port path is missing, or when
 the fast clock-to-output is not below the slow one, which is what a model
 written with both corners loaded shows.
 
-On P9's views the test found 284 signal pins, ``VDD`` and ``VSS`` as supplies
-and 1,854 free M7 channels, and passed.
+On P10's views the test found 284 signal pins, ``VDD`` and ``VSS`` as
+supplies and 1,854 free M7 channels, and passed.
 
 The target then times the same ports on the final layout with the sign-off
-constraints of ``func``, one corner a session. Its slack against the port
-budgets is 566.9 ps setup and 115.8 ps hold at ``m_axis_tdata`` and 112.1 ps
-hold at ``s_axis_tdata`` at the slow corner, and 656.5 ps, 65.2 ps and 21.5 ps
-at the fast corner. Table 7 compares the figures. Clock-to-output is the worst
-bit's arrival at ``m_axis_tdata`` after the ``core_clk`` edge at the pin, at
-10 fF. Setup and hold are those of ``s_axis_tdata`` against that edge, without
-uncertainty. None of these paths passes through a macro, so they do not rest
-on the typical-only macro views.
+constraints of ``func``, one corner a session. Table 7 gives its slack
+against the port budgets.
 
-.. table:: Table 7. Stream port timing of P9, models against the layout (ps)
+.. table:: Table 7. Stream port slack against the budgets, run P10 (ps)
+
+   ======  ================  ================  ================  ================
+   Corner  ``m_axis_tdata``  ``m_axis_tdata``  ``s_axis_tdata``  ``s_axis_tdata``
+           setup             hold              setup             hold
+   ======  ================  ================  ================  ================
+   slow    566.7             116.0             330.9             111.5
+   fast    656.6             65.5              524.6             32.1
+   ======  ================  ================  ================  ================
+
+Table 8 compares the timing models with the layout at the same ports.
+Clock-to-output is the worst bit's arrival at ``m_axis_tdata`` after the
+``core_clk`` edge at the pin, at 10 fF. Setup and hold are those of
+``s_axis_tdata`` against that edge, without uncertainty. The latest output is
+``m_axis_tdata[5]`` and the worst setup ``s_axis_tdata[47]`` at both corners.
+None of these paths passes through a macro, so they do not rest on the
+typical-only macro views.
+
+.. table:: Table 8. Stream port timing of P10, models against the layout (ps)
 
    ======  ==================================  =========  ================  ===============
    Corner  Figure                              Models     Layout, no        Layout, sign-off
                                                           drivers or        constraints
                                                           derates
    ======  ==================================  =========  ================  ===============
-   slow    clock-to-output, latest             512.3      513.0             609.4
-   slow    clock-to-output, earliest           462.4      438.5             477.0
-   slow    setup                               19.6       19.6              -1.4
-   slow    hold                                139.7      139.7             233.0
-   fast    clock-to-output, latest             324.3      324.9             365.2
-   fast    clock-to-output, earliest           302.5      287.5             293.9
-   fast    setup                               -60.2      -60.2             -58.7
-   fast    hold                                151.8      151.8             191.2
+   slow    clock-to-output, latest             515.6      516.1             611.2
+   slow    clock-to-output, earliest           465.1      441.4             478.3
+   slow    setup                               -3.2       -3.2              -24.8
+   slow    hold                                143.8      143.8             234.9
+   fast    clock-to-output, latest             326.9      327.4             367.6
+   fast    clock-to-output, earliest           305.0      289.7             295.8
+   fast    setup                               -65.5      -65.5             -64.7
+   fast    hold                                144.4      144.4             182.1
    ======  ==================================  =========  ================  ===============
 
 The models match the layout timed as they were written, to within 1 ps,
 except for the earliest clock-to-output. The models give every output its
-latest path, so their earliest output change comes 23.9 ps late at the slow
-corner and 15.0 ps late at the fast corner. Hold at an SoC register fed by
+latest path, so their earliest output change comes 23.7 ps late at the slow
+corner and 15.3 ps late at the fast corner. Hold at an SoC register fed by
 ``m_axis`` needs that much margin, or flat timing with the netlist and SPEF.
 The sign-off column is later by the ``BUFx2_ASAP7_75t_R`` on the clock pin
 and the 5% derates, which the SoC replaces with its own clock driver and
@@ -408,64 +422,66 @@ derates.
 9 Known misses
 ==============
 
-P9 is not signed off. Its sign-off verdict was::
+P10 is not signed off. Its sign-off verdict was::
 
-   SIGNOFF FAIL skiff_wld (not signed off): 26 passed; failed: rtl; open: goals
+   SIGNOFF FAIL skiff_wld (not signed off): 26 passed; failed: slack; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Of the steps of ``make signoff-steps``, ``signoff-run`` and ``four-state``
-failed, and ``signoff-ir-mbist``, ``check-final``, ``clock-report``,
-``scan-sim``, ``mbist-sim``, ``handoff`` and ``handoff-load-test`` passed.
-Table 8 gives the items that failed.
+Of the steps of ``make signoff-steps``, ``signoff-run`` failed, and
+``signoff-ir-mbist``, ``check-final``, ``clock-report`` and ``scan-sim``
+passed. The results of ``mbist-sim``, ``four-state``, ``handoff`` and
+``handoff-load-test`` were not in when these notes were written, so sections
+7 and 8 rest on the same scripts run on P10's final database outside the
+steps. Table 9 gives the items that failed.
 
-.. table:: Table 8. Failed items of P9's sign-off
+.. table:: Table 9. Failed items of P10's sign-off
 
    =====================================  ======================================================  ==========
    Item                                   Figure                                                  Limit
    =====================================  ======================================================  ==========
-   ``rtl``, registers                     267 of 9,419 registers' next states differ from the     0
-                                          RTL, in the header parser (``after_multiply``,
-                                          ``state``) and its table builder (``mask_fifo``,
-                                          ``head_mask``, ``word_fifo`` and others)
-   ``rtl``, macros                        21 of 2,598 macro inputs undecided, the address and     0
-                                          enable pins of ``u_table_ram[0]`` to ``[3]``
+   ``slack``, hold at the fast corner     -1.1 ps in ``func``, ``shift`` and ``mbist``, from      at least 0
+                                          ``u_mbist_tables.test_addr[3]`` to
+                                          ``u_table_ram[3]`` pin ``addr_in[3]``, one endpoint
+                                          (estimate, typical-only macro view)
    goal ``bench_copy_pixels_per_cycle``   0.9168 on the workload                                  at least 1
-   goal ``bench_short_copy_cost``         1.9531 in the copies run                                at most 1
-   ``four-state``                         not run: Icarus stops on ``$past()`` in the assertion   must run
-                                          at ``rtl/backref_engine.sv`` line 806 (vvp exit 3),
-                                          so neither the RTL nor the netlist view was simulated
    =====================================  ======================================================  ==========
 
-The same ``rtl`` check proved all 118 compared outputs, and every register's
-clock and reset, equal to the RTL, with ``test_mode`` and ``test_se`` at 0.
-Every other check that applies passed, among them setup at +20.0 ps and hold
-at +10.2 ps. Because the four-state run did not start, P9 has no result that
-every control output is known after reset.
+The hold path starts at an address register of the table macros' MBIST
+controller, clocked through the MBIST clock gate, and reaches the macro's
+address pin through a buffer and two gates. The macro's hold time of 55 ps on
+that path comes from its typical-only view. Every other check that applies
+passed, among them setup at +6.1 ps (``u_table_ram[0]`` to
+``u_table_ram[1]``, also an estimate), the ``rtl`` check, which P9 failed,
+and every goal but the copy rate.
+The ``rtl`` check proved 9,450 of 9,472 registers' next states equal to the
+RTL and found no difference in 64 random runs of 20,000 cycles, on which 22
+of its 30,924 compare points rest.
+
+P10 no longer has two faults of P9. Its copies run decodes
+``copy_large_1024x1025`` (1,049,600 pixels, with copies reaching past pixel
+2^20) without error on the RTL and on both netlists (design review, B1), and
+``bench_short_copy_cost`` reads 0.9844 with the one-step copy, within its
+goal of 1.
 
 The following misses are known at the hand-off:
 
-* P9 is built from the RTL of 202dba8. Two changes have been made to the RTL
-  since then and have not been routed, so P9's views are not a release. In
-  P9's netlist a copy's reach is compared with the low 20 bits of the image
-  position (design review, B1). In an image of more than 2^20 pixels, a valid
-  copy whose first pixel lies at a position p of 2^20 or more, with a distance
-  over p - 2^20, therefore ends the decode with error code 7. The one-step
-  copy, the second change, is described below.
-* Back-to-back short copies take about four cycles each in P9, whatever their
-  length and distance (``bench_short_copy_cost`` 1.9531), because the prefix
-  decoder spends a step on each extra-bit field and on the distance symbol.
-  The one-step copy after 202dba8 reads 0.9844 in the bench.
-* In an image with an entropy image a copy costs about 10 front-end cycles,
-  because the group queue restarts after every copy (Skiff-WLD
-  Specification, section 8.4). No bench case measures it.
+* One hold path misses by 1.1 ps at the fast corner (table 9). Flat timing
+  at the SoC can read it a few ps worse than the block alone.
 * A cache hit on a green code longer than the 8-bit root takes two table
   reads (design review, C1). Over copies and runs of hits the workload reads
-  0.9168 pixels a cycle against the goal of 1. The sustained rate of 0.599
-  pixels a cycle meets its goal of 0.5.
-* Hold at the fast corner has 10.2 ps of margin inside the block, on the code
-  reader's write data into ``u_window_ram[0]`` (``wd_in[101]``). Flat timing
-  at the SoC can read it a few ps worse than the block alone.
+  0.9168 pixels a cycle against the goal of 1. The goal is listed open after
+  three designs that read every green code once missed the symbol loop at
+  placement (runs T3, T4 and T6). The sustained rate of 0.6003 pixels a cycle
+  meets its goal of 0.5.
+* In an image with an entropy image a copy costs about 10 front-end cycles,
+  because the group queue restarts after every copy, and a run of cache hits
+  loses about 3 cycles at each new entropy-image word (Skiff-WLD
+  Specification, section 8.4). Both were counted on the RTL, and no bench
+  case measures them.
+* P10 holds 9,758 hold buffers (2,178 on SRAM inputs, 5,730 on scan paths,
+  870 on other endpoints and 980 shared between classes, by ``make
+  hold-buffers``), against 9,267 in P9. The clock plan has not reduced them.
 * The timing models put the earliest output change at ``m_axis`` up to
-  23.9 ps late (section 8.2).
+  23.7 ps late (section 8.2).
 * Power, IR drop and the timing of paths through a macro rest on
   typical-only macro views and the specification's macro power estimate.
 * The testbench has no run yet in which ``test_mbist`` rises during a decode
