@@ -427,11 +427,13 @@ P10 is not signed off. Its sign-off verdict was::
    SIGNOFF FAIL skiff_wld (not signed off): 26 passed; failed: slack; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Of the steps of ``make signoff-steps``, ``signoff-run`` failed, and
-``signoff-ir-mbist``, ``check-final``, ``clock-report`` and ``scan-sim``
-passed. The results of ``mbist-sim``, ``four-state``, ``handoff`` and
-``handoff-load-test`` were not in when these notes were written, so sections
-7 and 8 rest on the same scripts run on P10's final database outside the
-steps. Table 9 gives the items that failed.
+``signoff-ir-mbist``, ``check-final``, ``clock-report``, ``scan-sim``,
+``mbist-sim`` and ``four-state`` passed. The four-state run found no control
+output unknown in the 3,200 ``core_clk`` cycles after reset, on the RTL and
+on a generic netlist from yosys. The results of ``handoff`` and
+``handoff-load-test`` were not in when these notes were written, so section 8
+rests on the same scripts run on P10's final database outside the steps.
+Table 9 gives the items that failed.
 
 .. table:: Table 9. Failed items of P10's sign-off
 
