@@ -432,8 +432,9 @@ Of the steps of ``make signoff-steps``, ``signoff-run`` failed, and
 output unknown in the 3,200 ``core_clk`` cycles after reset, on the RTL and
 on a generic netlist from yosys. The results of ``handoff`` and
 ``handoff-load-test`` were not in when these notes were written, so section 8
-rests on the same scripts run on P10's final database outside the steps.
-Table 9 gives the items that failed.
+rests on the same scripts run on P10's final database outside the steps. The
+abstract and both timing models that ``handoff`` had written by then are
+identical to the ones tested there. Table 9 gives the items that failed.
 
 .. table:: Table 9. Failed items of P10's sign-off
 
