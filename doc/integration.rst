@@ -428,13 +428,15 @@ P10 is not signed off. Its sign-off verdict was::
 
 Of the steps of ``make signoff-steps``, ``signoff-run`` failed, and
 ``signoff-ir-mbist``, ``check-final``, ``clock-report``, ``scan-sim``,
-``mbist-sim`` and ``four-state`` passed. The four-state run found no control
-output unknown in the 3,200 ``core_clk`` cycles after reset, on the RTL and
-on a generic netlist from yosys. The results of ``handoff`` and
-``handoff-load-test`` were not in when these notes were written, so section 8
-rests on the same scripts run on P10's final database outside the steps. The
-abstract and both timing models that ``handoff`` had written by then are
-identical to the ones tested there. Table 9 gives the items that failed.
+``mbist-sim``, ``four-state`` and ``handoff`` passed. The four-state run
+found no control output unknown in the 3,200 ``core_clk`` cycles after reset,
+on the RTL and on a generic netlist from yosys. The handoff step wrote the
+same abstract and timing models as the views of section 8.2, and the load
+test of ``handoff-load-test`` passed on them with the model figures of table
+8. Its timing of the final layout had not finished when these notes were
+written, so the layout columns of tables 7 and 8 come from the same script run
+on P10's final database outside the steps. Table 9 gives the items that
+failed.
 
 .. table:: Table 9. Failed items of P10's sign-off
 
