@@ -441,7 +441,8 @@ through routing. Section 8 gives the reviews of the loop changes.
        the whole position.
      - ``rtl/backref_engine.sv``
      - ``copy_large_1024x1025`` in ``+test=copies``, which stopped with code 7
-       after 1,048,574 of its 1,049,600 pixels before the change
+       after 1,048,574 of its 1,049,600 pixels before the change; passes on
+       P10's netlists in sign-off's gate simulation
    * - C1
      - Open after three attempts. Runs of cache hits on green codes longer
        than the root take two table reads a pixel, and
@@ -477,7 +478,8 @@ through routing. Section 8 gives the reviews of the loop changes.
        (``u_table_ram[1]`` +6.4 ps, worst ``u_subimage_ram[3]`` -19.2 ps).
      - ``flow/cts_repair.tcl``; the ECO stage resizes a branch over 10 ps
      - Clock report on P9 at the slow corner, which fails over 20 ps (it
-       failed on P7 at +46.8 and +46.4 ps)
+       failed on P7 at +46.8 and +46.4 ps); on P10 and P10E every SRAM is
+       within 20 ps (worst ``u_cache_ram`` -12.9 ps)
    * - D2
      - Closed. The flow SDC's margin is now a late derate of 1.33 on the table
        macros' read, so it reaches every loop path that starts at the read
@@ -487,9 +489,14 @@ through routing. Section 8 gives the reviews of the loop changes.
    * - D6
      - Closed. The two constant-loading registers are mapped to library
        flip-flops inside the synthesis hook, so no init value is needed to
-       keep them.
+       keep them. The first mapping inverted D and drove the register's net
+       from QN, so each cell held the inverse of its RTL register, and P9's
+       ``rtl`` check found 267 registers differing. The cell's D is now the
+       next state, with an inverter on QN, as for every other register.
      - ``flow/synth_keep.tcl``
      - Run P8's synthesized netlist holds no init attribute; sign-off ``rtl``
+       failed on P9 and passes on P10's synthesized netlist alone and on
+       P10 and P10E
    * - E7
      - Closed. A beat whose ``tkeep`` is not contiguous from bit 0, or a
        partial beat without ``tlast``, ends the decode with code 7
@@ -521,7 +528,18 @@ through routing. Section 8 gives the reviews of the loop changes.
      - ``rtl/prefix_decoder.sv``, ``rtl/table_builder.sv``,
        ``rtl/bit_reader.sv``
      - Short-copy stretches and ``copy_total25`` in ``+test=copies``; trial T7
-       at placement (-136.3 ps against -112.9 ps)
+       at placement (-136.3 ps against -112.9 ps); routed in P10, where the
+       symbol loop meets setup by +6.1 ps at the slow corner (+59.7 ps in P9)
+   * - H1
+     - Open in part. P10 missed hold by 1.07 ps at the fast corner on one
+       MBIST address path into ``u_table_ram[3]``. A hold ECO stage swaps
+       cells on such paths for slower threshold variants without rerouting,
+       skipping cells under 20 ps of setup slack, and brought P10 to
+       +0.08 ps (P10E). The hold buffers (9,758 on P10, 5,730 of them on scan
+       paths) were counted by class but not reduced.
+     - ``flow/eco_hold.tcl``, ``make flow-eco-hold``, now part of ``make
+       signoff``
+     - P10 and P10E sign-off; ``make hold-buffers`` on P10E
    * - M91
      - Closed. A table-build cycle budget catches the timing-only mutant.
      - Testbench

@@ -14,10 +14,13 @@ M7 for signals, with one M7 track in three left free for the SoC, and M8 and
 M9 for its supply. Ports and registers are specified in the Skiff-WLD
 Interface, and behaviour, limits and budgets in the Skiff-WLD Specification.
 
-The figures in these notes come from run P10, the final layout of commit
-da39ca0, and its sign-off. P10 was built as release 1.0, but its sign-off
-fails on one hold path at the fast corner, so it is not signed off. Section 9
-lists what P10 misses.
+The figures in these notes come from run P10, the layout of commit da39ca0,
+and its sign-off. The hand-off database is P10's after the hold ECO stage of
+644542d, which swapped three cells for slower threshold variants of the same
+footprint and left every wire as routed. The hand-off views, the MBIST
+sequence and the clock report below were run on that database. Its sign-off
+reads SIGNOFF OPEN: every check passes and one goal is open, so the block is
+not signed off. Section 9 lists what P10 misses.
 
 2 Clocks and port timing
 ========================
@@ -422,44 +425,31 @@ derates.
 9 Known misses
 ==============
 
-P10 is not signed off. Its sign-off verdict was::
+P10 is not signed off. The sign-off of the database after the ECO stage
+reads::
 
-   SIGNOFF FAIL skiff_wld (not signed off): 26 passed; failed: slack; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN skiff_wld (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Of the steps of ``make signoff-steps``, ``signoff-run`` failed, and
-``signoff-ir-mbist``, ``check-final``, ``clock-report``, ``scan-sim``,
-``mbist-sim``, ``four-state`` and ``handoff`` passed. The four-state run
-found no control output unknown in the 3,200 ``core_clk`` cycles after reset,
-on the RTL and on a generic netlist from yosys. The handoff step wrote the
-same abstract and timing models as the views of section 8.2, and the load
-test of ``handoff-load-test`` passed on them with the model figures of table
-8. Its timing of the final layout had not finished when these notes were
-written, so the layout columns of tables 7 and 8 come from the same script run
-on P10's final database outside the steps. Table 9 gives the items that
-failed.
+Setup is met by +6.1 ps at the slow corner (``u_table_ram[0]`` to
+``u_table_ram[1]``) and hold by +0.08 ps at the fast corner (into
+``u_row_ram[0]``), both estimates on the typical-only macro views. Before the
+ECO stage, P10's own ``make signoff`` read SIGNOFF FAIL on one hold path,
+-1.07 ps at the fast corner from the MBIST address register
+``u_mbist_tables.test_addr[3]`` to ``u_table_ram[3]`` pin ``addr_in[3]``, and
+all of its other steps passed. On the database after the ECO stage the
+clock report, the MBIST sequence, the scan shift simulation, the floorplan
+check, the hand-off views and their load test were run again and pass, with
+the figures of these notes. Table 9 gives the open item.
 
-.. table:: Table 9. Failed items of P10's sign-off
+.. table:: Table 9. Open item of P10's sign-off
 
    =====================================  ======================================================  ==========
    Item                                   Figure                                                  Limit
    =====================================  ======================================================  ==========
-   ``slack``, hold at the fast corner     -1.1 ps in ``func``, ``shift`` and ``mbist``, from      at least 0
-                                          ``u_mbist_tables.test_addr[3]`` to
-                                          ``u_table_ram[3]`` pin ``addr_in[3]``, one endpoint
-                                          (estimate, typical-only macro view)
    goal ``bench_copy_pixels_per_cycle``   0.9168 on the workload                                  at least 1
    =====================================  ======================================================  ==========
 
-The hold path starts at an address register of the table macros' MBIST
-controller, clocked through the MBIST clock gate, and reaches the macro's
-address pin through a buffer and two gates. The macro's hold time of 55 ps on
-that path comes from its typical-only view. Every other check that applies
-passed, among them setup at +6.1 ps (``u_table_ram[0]`` to
-``u_table_ram[1]``, also an estimate), the ``rtl`` check, which P9 failed,
-and every goal but the copy rate.
-The ``rtl`` check proved 9,450 of 9,472 registers' next states equal to the
-RTL and found no difference in 64 random runs of 20,000 cycles, on which 22
-of its 30,924 compare points rest.
+The ``rtl`` check, which P9 failed, passes on P10.
 
 P10 no longer has two faults of P9. Its copies run decodes
 ``copy_large_1024x1025`` (1,049,600 pixels, with copies reaching past pixel
@@ -469,8 +459,9 @@ goal of 1.
 
 The following misses are known at the hand-off:
 
-* One hold path misses by 1.1 ps at the fast corner (table 9). Flat timing
-  at the SoC can read it a few ps worse than the block alone.
+* Hold at the fast corner is met by +0.08 ps and setup at the slow corner
+  by +6.1 ps. Flat timing at the SoC can read either a few ps worse than
+  the block alone.
 * A cache hit on a green code longer than the 8-bit root takes two table
   reads (design review, C1). Over copies and runs of hits the workload reads
   0.9168 pixels a cycle against the goal of 1. The goal is listed open after

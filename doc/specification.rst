@@ -42,7 +42,8 @@ cache hits on green codes longer than the root take two table reads (design
 review C1, section 8.4), two registers always load a constant (``probe_last``
 in the table builder and two bits of ``after_multiply`` in the header parser),
 which the synthesis hook has to keep by name so that the netlist matches the
-RTL register by register (section 13.2; the check failed on run P9), and 149
+RTL register by register (section 13.2; the check failed on run P9, whose
+hook mapped them with inverted state, and passes on run P10), and 149
 register bits drive nothing and are removed at the floorplan (design review,
 finding D5).
 
@@ -320,9 +321,10 @@ nearest the registers' mean is kept, unless it delays the other sinks of its
 net by more than 8 ps. Relays that hang on the
 same net slow each other, so every branch still more than 15 ps off after
 the first pass is tuned once more.
-On the routed layout of run P9 every SRAM arrived within 19.2 ps of its
-registers' mean at the slow corner, although the tree step's estimate had
-left ``u_table_ram[1]`` at +34.7 ps. The ECO stage adds one more step for a
+On the routed layouts of runs P9 and P10 every SRAM arrived within 19.2 ps
+and 12.9 ps of its registers' mean at the slow corner, although the tree step's estimate had
+left ``u_table_ram[1]`` at +34.7 ps. The timing ECO stage (``make flow-eco``,
+which reroutes the whole layout) adds one more step for a
 branch more than 10 ps from its registers' mean on the extracted parasitics:
 the buffers that drive its pin alone are resized, each to the allowed buffer
 that brings the pin nearest the mean. The tree builder uses BUFx24

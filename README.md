@@ -9,63 +9,52 @@ level, `skiff_wld`, in ASAP7 at 800 MHz, with 20 SRAM macros at the default of
 eight prefix-code groups (`GROUPS` = 8), implemented with
 OpenROAD-flow-scripts through the project's own Tcl hooks.
 
-![Routed layout, run P9](runs/p9_final.png)
+![Routed layout, run P10 after the hold ECO](runs/p10_final.png)
 
-The picture is run P9's final database without fill and decap cells, drawn
-by `make picture`: SRAM columns on the north edge, the decoder in the
-channels and the south band, flip-flops in orange, other cells in blue, macro
-clock pins in red, pins in green.
+The picture is run P10's final database after the hold ECO stage, without
+fill and decap cells, drawn by `make picture`: SRAM columns on the north edge,
+the decoder in the channels and the south band, flip-flops in orange, other
+cells in blue, macro clock pins in red, pins in green.
 
 ## Status
 
 The design is not signed off, and release 1.0 has not been made.
 
-Run P9, a clean `make signoff SIGNOFF_FLAGS=--record` of commit 202dba8, is
-the latest routed build. Sign-off reads SIGNOFF FAIL on it: 26 checks pass,
-the register-by-register comparison with the RTL (`rtl`) fails, and two goals
-are open. Of the project's own steps, the four-state run failed on P9
-(Icarus has no runtime `$past` for an assertion; the run now leaves
-assertions out), and the others pass: MBIST IR drop, floorplan check, clock
-report, scan shift, MBIST sequence on the routed netlist, hand-off views and
-their load test. The figures of the table come from P9 unless stated. P9's steps
-are listed in runs/runs.rst, record P9.
+Run P10 is a clean `make signoff SIGNOFF_FLAGS=--record` of commit da39ca0.
+Its sign-off read SIGNOFF FAIL on one hold path (-1.07 ps at the fast
+corner), and all of its other steps passed. The hold ECO stage of commit
+644542d (`make flow-eco-hold`, three threshold swaps, no rerouting) was then
+run on P10's routed database, and sign-off of the result (run P10E) reads
+SIGNOFF OPEN: 27 checks pass and the only open item is the listed copy-rate
+goal. The figures of the table come from P10E unless stated, and
+runs/signoff.csv holds them. The records are in runs/runs.rst.
 
-Since 202dba8 the RTL has changed twice and the ECO stage once, and these
-changes have not yet been built to GDS:
-
-- a copy's reach is compared with the whole image position. Before, a valid
-  copy in an image of more than 2^20 pixels could end the decode with code 7
-  (design review B1), as `copy_large_1024x1025` in the copies run shows. P9's
-  layout carries this fault, which is the main reason no release was made
-  from it.
-- length and distance table entries carry the code length plus the extra
-  bits, so a copy takes its two table reads, and short copies cost 0.9844 of
-  the specified cycles (1.9531 before). At placement the symbol loop reads
-  -136.3 ps (run T7) and -196.1 ps (a placement of this commit) against
-  -112.9 ps without the change, and P9's routed loop keeps +59.7 ps at the
-  slow corner, so the next routed run may miss the loop.
-- the ECO stage resizes the buffers of an SRAM clock branch that is more than
-  10 ps from its registers on the extracted parasitics, and its table macros'
-  late derate returns to the sign-off SDC's 1.10. It has not been run.
+P10E is not a release. It was built in two commands from two commits, not by
+one clean `make signoff` of one commit, and `signoff run --release` was not
+run on it. Since 644542d, `make signoff` runs the ECO stage itself and judges
+its result, but it has not yet been run in one pass. On P10E's database the
+floorplan check, clock report, MBIST sequence, hand-off views and load test
+were run again and pass; the scan shift and MBIST IR-drop runs were started
+on it and their results were not read before this commit.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS 0.63 V 100 C | +20.0 ps worst in `func` and `mbist`; symbol loop +59.7 ps at the table addresses (estimate: typical-only SRAM views); +58.9 ps at TT, +78.2 ps at FF | P9 sign-off | met |
-| Hold, 8 ps uncertainty, every mode and corner | +10.2 ps worst (FF) | P9 sign-off | met |
-| Routing, DRC, LVS, IR drop (3%) | 0 router violations, DRC and LVS pass, 1.46% drop (estimate) | P9 sign-off | met |
-| Netlist register by register against the RTL | 267 of 9,419 registers' next states differ, all in the header parser and table builder, starting at the two constant-loading registers that the synthesis hook maps by hand | P9 sign-off `rtl` | open |
-| Pixels bit-exact with libwebp | bench passes on the RTL of this commit (12 runs), and on P9's netlists | bench, this commit; P9 `gatesim` | met |
-| At least 0.5 pixels a cycle over the workload | 0.6003 | bench, this commit | met |
-| One pixel a cycle inside copies and cache hits | 0.9168 on the workload (long-code hits in `wl_swatches_64x64`), listed after three attempts; short copies 0.9844 of the specified cycles | bench, this commit | open (listed) |
-| MBIST March C- within 45,000 cycles | 25,622 cycles | bench, this commit | met |
-| Mutants | pass (26 of 30 and 14 of 20 needed); one control survivor, the `assemble_valid` reset mutant, partly proved equivalent | `make mutants`, this commit | met |
-| Power on the workload | 107.3 mW (estimate) | P9 sign-off | recorded |
-| Each SRAM clock within 20 ps of its loop's registers at SS (finding D1) | worst -19.2 ps (`u_subimage_ram[3]`), `u_table_ram[1]` +6.4 ps | P9 clock report | met |
-| Outline 1.6:1, die 77,000 to 79,800 um2 | die 355.968 x 222.480 um, 79,196 um2, 51.5% utilization | P9 | met |
+| Core clock 800 MHz, setup at SS 0.63 V 100 C | +6.1 ps worst in `func` and `mbist`, on the symbol loop from `u_table_ram[0]` to the address of `u_table_ram[1]` (estimate: typical-only SRAM views); +48.6 ps at TT, +68.3 ps at FF | P10E sign-off | met |
+| Hold, 8 ps uncertainty, every mode and corner | +0.08 ps worst (FF, into `u_row_ram[0]`, estimate); P10 before the ECO stage -1.07 ps | P10E sign-off | met |
+| Routing, DRC, LVS, IR drop (3%) | 0 router violations, DRC and LVS pass, 0.93% drop (estimate) | P10E sign-off | met |
+| Netlist register by register against the RTL | pass (30 of 31,017 compare points on 20,000 random cycles) | P10E sign-off `rtl` | met |
+| Pixels bit-exact with libwebp | bench passes on the RTL (12 runs) and on P10E's netlists from four starts | P10E sign-off | met |
+| At least 0.5 pixels a cycle over the workload | 0.6003 | P10E sign-off | met |
+| One pixel a cycle inside copies and cache hits | 0.9168 on the workload (long-code hits in `wl_swatches_64x64`), listed after three attempts; short copies 0.9844 of the specified cycles | P10E sign-off | open (listed) |
+| MBIST March C- within 45,000 cycles | 25,622 cycles; on the routed netlist 25,616 from the test ports and 25,622 over AHB-Lite | P10E sign-off, `make mbist-sim` on P10E | met |
+| Mutants | pass | P10E sign-off | met |
+| Power on the workload | 107.8 mW (estimate); 107.8 mW with MBIST group G1 on P10 | P10E sign-off, P10 | recorded |
+| Each SRAM clock within 20 ps of its loop's registers at SS (finding D1) | worst -12.9 ps (`u_cache_ram`), `u_table_ram[1]` +1.4 ps | P10E clock report | met |
+| Outline 1.6:1, die 77,000 to 79,800 um2 | die 355.968 x 222.480 um, 79,196 um2, 51.8% utilization | P10E | met |
 
-Closed since P9 was started: finding D1 on P9's routed layout, the short-copy
-goal in the bench (one-step copy), finding B1, and finding M110 in part (proofs in `formal/m110/`, which
-assume two properties of the neighbouring units that are not proved).
+Closed on P10: the `rtl` check (the synthesis hook had mapped the two
+constant-loading registers with inverted state), finding B1 and the one-step
+copy on a routed layout, and finding D1 again.
 
 Open:
 - runs of cache hits on green codes longer than the 8-bit root take two table
@@ -73,20 +62,17 @@ Open:
   0.9168. Three designs that read every green code once reach 1.0000 in the
   bench, but miss the symbol loop at placement by 196 to 481 ps (runs T3, T4
   and T6), so the frozen decoder stays and the goal is listed.
-- the `rtl` check fails on P9. The synthesis hook's mapping of the
-  constant-loading registers (`probe_last`, `after_multiply`, design review
-  D6) is the suspected cause, since P7, built with the earlier hook, passed.
+- release 1.0: one clean `make signoff` of the release commit (now with the
+  ECO stage) and `signoff run --release` on its database. The release bars
+  allow nothing open, so the listed goal will stand in that run's report.
+- the margins are thin: setup +6.1 ps on the symbol loop, which the one-step
+  copy took from +59.7 ps in P9, and hold +0.08 ps after the ECO stage, whose
+  remaining paths under its 5 ps margin had no cell it may swap.
 - copies in an image with an entropy image cost about 10 front-end cycles,
   and runs of cache hits lose about 3 cycles at each entropy-image word. Both
   were counted on the RTL, and no bench case measures them.
-- the ECO stage (`make flow-eco`) has not been run on a routed database.
-- hold buffers: 9,267 on P9 (2,027 on SRAM inputs, 5,530 on scan paths),
-  against about 9,400 on P7; not reduced.
-- the copies run now decodes a 1,049,600-pixel image, about 1.06 million
-  cycles. It takes 8 s on the RTL, but sign-off repeats it on both netlists
-  from four starts, and that time has not been measured.
-- release 1.0 and its hand-off views wait for a routed build of the changes
-  above.
+- hold buffers: 9,758 on P10 (2,178 on SRAM inputs, 5,730 on scan paths),
+  against 9,267 on P9; not reduced.
 
 Figures marked as estimates rest on the typical-only views of the SRAM
 macros: timing through the macros, power and IR drop.
@@ -127,16 +113,18 @@ lock,design,bench,coverage,mutants`, the flow through detailed placement
 (with scan chains) followed by the floorplan check, and `signoff run --early`
 on the placed database. It takes about 20 minutes on 8 cores.
 
-`make signoff` builds the design from a clean checkout to GDS (P9 took
-3.6 hours on 8 threads on a shared machine, 33 GB at its peak in detailed
-routing), runs the whole sign-off, the IR-drop
+`make signoff` builds the design from a clean checkout to GDS (P10 took
+3.9 hours to the GDS on 8 threads, 33 GB at its peak in detailed routing),
+runs the hold ECO stage (`make flow-eco-hold`, about 25 minutes: threshold
+swaps on paths that miss hold at the fast corner, no rerouting), and on its
+result runs the whole sign-off, the IR-drop
 run with MBIST group G1, the floorplan check on the final database, the clock
 report, the scan shift and MBIST simulations of the routed netlist, the
 four-state run, the hand-off views and their load test, and lists each step's verdict in
 `build/signoff/steps.txt`. `make signoff-steps` runs the steps alone on a
-finished layout, and with `FLOW_VARIANT=eco` on the result of the ECO stage
-(`make flow-eco`, timing repair on the routed database followed by a full
-reroute, not yet run on a routed database). `make handoff` writes the GDS, LEF abstract,
+finished layout (`FLOW_VARIANT=eco` for the result of an ECO stage). `make
+flow-eco` is a heavier ECO stage, timing repair followed by a full reroute,
+which has not been run on a routed database. `make handoff` writes the GDS, LEF abstract,
 Liberty and SPEF for the slow and fast corners, netlist and SDC into
 `build/handoff/`, and `make handoff-load-test` reads the abstract and the
 timing models into an empty top and times the stream ports at both corners.
