@@ -438,8 +438,8 @@ ECO stage, P10's own ``make signoff`` read SIGNOFF FAIL on one hold path,
 ``u_mbist_tables.test_addr[3]`` to ``u_table_ram[3]`` pin ``addr_in[3]``, and
 all of its other steps passed. On the database after the ECO stage the
 clock report, the MBIST sequence, the scan shift simulation, the floorplan
-check, the hand-off views and their load test were run again and pass, with
-the figures of these notes. Table 9 gives the open item.
+check, the MBIST IR-drop run, the hand-off views and their load test were run
+again and pass, with the figures of these notes. Table 9 gives the open item.
 
 .. table:: Table 9. Open item of P10's sign-off
 

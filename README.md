@@ -33,9 +33,10 @@ P10E is not a release. It was built in two commands from two commits, not by
 one clean `make signoff` of one commit, and `signoff run --release` was not
 run on it. Since 644542d, `make signoff` runs the ECO stage itself and judges
 its result, but it has not yet been run in one pass. On P10E's database the
-floorplan check, clock report, MBIST sequence, hand-off views and load test
-were run again and pass; the scan shift and MBIST IR-drop runs were started
-on it and their results were not read before this commit.
+floorplan check, clock report, scan shift simulation, MBIST sequence, MBIST
+IR-drop run, hand-off views and load test were run again, each as its own
+command, and pass. The four-state run reads only the RTL and a generic
+netlist, and passed in P10's steps.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -48,7 +49,7 @@ on it and their results were not read before this commit.
 | One pixel a cycle inside copies and cache hits | 0.9168 on the workload (long-code hits in `wl_swatches_64x64`), listed after three attempts; short copies 0.9844 of the specified cycles | P10E sign-off | open (listed) |
 | MBIST March C- within 45,000 cycles | 25,622 cycles; on the routed netlist 25,616 from the test ports and 25,622 over AHB-Lite | P10E sign-off, `make mbist-sim` on P10E | met |
 | Mutants | pass | P10E sign-off | met |
-| Power on the workload | 107.8 mW (estimate); 107.8 mW with MBIST group G1 on P10 | P10E sign-off, P10 | recorded |
+| Power on the workload | 107.8 mW (estimate); 107.8 mW and 0.92% IR drop with MBIST group G1 | P10E sign-off and its MBIST IR-drop run | recorded |
 | Each SRAM clock within 20 ps of its loop's registers at SS (finding D1) | worst -12.9 ps (`u_cache_ram`), `u_table_ram[1]` +1.4 ps | P10E clock report | met |
 | Outline 1.6:1, die 77,000 to 79,800 um2 | die 355.968 x 222.480 um, 79,196 um2, 51.8% utilization | P10E | met |
 
