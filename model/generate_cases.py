@@ -787,6 +787,102 @@ def group_cases():
 
 
 # =============================================================================
+# Copy and hit rate with an entropy image
+# =============================================================================
+
+# Rows of 33 blocks of 4 pixels, so every row crosses an entropy-image word of
+# 32 blocks and the next row starts in another word. Hit runs of 100 to 300
+# pixels alternate with stretches of 8 to 16 copies back to back, each stretch
+# on whole beats. Copies are mostly 3 to 9 pixels long, a quarter 20 to 200,
+# at distances of 1 to 11, one or two rows up give or take a pixel, or 12 to
+# 8192. Every pixel is one of 24 colours with distinct cache indexes, so a hit
+# always finds its colour. All codes are held to 8 bits, which keeps every
+# read in the root table. The flat file codes the same tokens without an
+# entropy image, for comparison.
+RATE_WIDTH = 132
+RATE_HEIGHT = 128
+RATE_BITS = 2
+RATE_CACHE_BITS = 6
+RATE_COLORS = 24
+
+
+def rate_tokens(rng):
+    taken = set()
+    palette = []
+    while len(palette) < RATE_COLORS:
+        argb = int(rng.integers(0, 1 << 32, dtype=np.uint64))
+        index = webp_model.cache_hash(argb, RATE_CACHE_BITS)
+        if index not in taken:
+            taken.add(index)
+            palette.append(argb)
+
+    def color():
+        return palette[int(rng.integers(RATE_COLORS))]
+
+    def hit():
+        return ("cache", webp_model.cache_hash(color(), RATE_CACHE_BITS))
+
+    total = RATE_WIDTH * RATE_HEIGHT
+    tokens = [("literal", argb) for argb in palette]
+    position = len(tokens)
+    costs = []
+    while True:
+        # hit run, then a literal to end it
+        length = int(rng.integers(100, 301))
+        if position + length + 1000 > total:
+            break
+        tokens += [hit() for _ in range(length)]
+        tokens.append(("literal", color()))
+        position += length + 1
+        if position % 2:
+            tokens.append(("literal", color()))
+            position += 1
+
+        # copies back to back, short and long, near and far
+        first = position
+        count = int(rng.integers(8, 17))
+        for copy in range(count):
+            length = int(rng.integers(3, 10))
+            if rng.random() < 0.25 and position + 1000 < total:
+                length = int(rng.integers(20, 201))
+            if copy == count - 1 and (position + length - first) % 2:
+                length += 1
+            kind = int(rng.integers(3))
+            if kind == 0:
+                distance = (1, 2, 3, 4, 6, 8, 11)[int(rng.integers(7))]
+            elif kind == 1:
+                distance = RATE_WIDTH * int(rng.integers(1, 3)) + int(rng.integers(-1, 2))
+            else:
+                distance = int(rng.integers(12, min(position, 8192) + 1))
+            distance = min(distance, position)
+            tokens.append(("copy", length, writer.distance_code_for(distance, RATE_WIDTH)))
+            position += length
+        costs.append((first, position - 1, count))
+        tokens.append(("literal", color()))
+        position += 1
+
+    tokens += [hit() for _ in range(total - position)]
+    return tokens, costs
+
+
+def rate_cases():
+    tokens, costs = rate_tokens(np.random.default_rng(97))
+    assert len(costs) <= 32
+    code = CodeOptions(limit=8)
+    add("groups_copy_rate", "directed",
+        "four code groups in 4x4 blocks, hit runs across entropy-image words, copies back "
+        "to back", encode(None, RATE_WIDTH, RATE_HEIGHT, [], ImageOptions(
+            cache_bits=RATE_CACHE_BITS, tokens=tokens, entropy_bits=RATE_BITS,
+            groups=lambda x, y: (x + 2 * y) % 4, code=code)),
+        runs=True, costs=costs)
+    add("groups_copy_rate_flat", "directed",
+        "the tokens of groups_copy_rate in one code group, without an entropy image",
+        encode(None, RATE_WIDTH, RATE_HEIGHT, [], ImageOptions(
+            cache_bits=RATE_CACHE_BITS, tokens=tokens, code=code)),
+        runs=True, costs=costs)
+
+
+# =============================================================================
 # Cache hits on long codes
 # =============================================================================
 
@@ -1349,6 +1445,7 @@ def main():
     short_copy_cases()
     large_image_cases()
     group_cases()
+    rate_cases()
     code_cases()
     pool_cases()
     limit_cases()
