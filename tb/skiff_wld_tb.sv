@@ -825,7 +825,7 @@ module skiff_wld_tb;
   // the first and last output pixel and the copy count of each, starting and
   // ending on whole beats. A copy may take two cycles for its length and
   // distance symbols and one more for every pixel after its first.
-  localparam int MAX_STRETCHES = 8;
+  localparam int MAX_STRETCHES = 32;
 
   logic [31:0] cost_list [0:3 * MAX_STRETCHES];
 
@@ -955,6 +955,10 @@ module skiff_wld_tb;
         "copy_short_d8192"};
       "large": cases = '{
         "copy_large_1024x1025"};
+      "copy rate": cases = '{
+        "groups_copy_rate"};
+      "copy rate flat": cases = '{
+        "groups_copy_rate_flat"};
       "codes": cases = '{
         "groups_2", "groups_8", "groups_unused", "groups_mixed_blocks", "code_simple_narrow",
         "code_simple_wide", "code_all_single", "code_normal_plain", "code_normal_runs",
@@ -1039,6 +1043,31 @@ module skiff_wld_tb;
 
     // image of over 2^20 pixels
     run_group("large");
+  endtask
+
+  // The same tokens without and with an entropy image. The figures are judged
+  // by make entropy-rate, not here, so the run passes on correct pixels.
+  task automatic test_copy_rate();
+    watchdog_cycles = 1000000;
+    power_on();
+    wait_core(CACHE_CLEAR_CYCLES);
+
+    measure_copy_rate("copy rate flat", "flat");
+    measure_copy_rate("copy rate", "entropy");
+  endtask
+
+  task automatic measure_copy_rate(input string group, input string figure);
+    worst_cost     = 0.0;
+    cost_stretches = 0;
+    measure_group(group);
+    print_copy_figure({figure, "_copy_pixels_per_cycle"});
+    if (cost_stretches == 0)
+      fail($sformatf("no stretch of copies measured in %s", group));
+    else
+      $display("FIGURE %s_copy_cost %0.4f", figure, worst_cost);
+
+    // a probe bound in for the stall counts reports on the next edge
+    wait_core(2);
   endtask
 
   // Each image takes the next cache tag, so the reads wrap the tags past 127
@@ -1773,6 +1802,7 @@ module skiff_wld_tb;
       "cache":       test_cache();
       "codes":       test_group("codes");
       "copies":      test_copies();
+      "copy_rate":   test_copy_rate();
       "errors":      test_errors();
       "stalls":      test_stalls();
       "resets":      test_resets();
