@@ -11,7 +11,7 @@ include flow/handoff.mk
 include scripts/netlist_sim/netlist_sim.mk
 
 .PHONY: ci cases test-model bench mutants early signoff signoff-steps clean picture four-state clock-report \
-        signoff-run signoff-ir-mbist check-final formal-m110
+        signoff-run signoff-ir-mbist check-final formal-m110 entropy-rate
 
 # ------------------------------------------------------------------------------
 # Model and test cases
@@ -41,6 +41,38 @@ ci:
 	$(MAKE) mutants FLOW_CORES=8
 	$(MAKE) flow-place FLOW_CORES=8
 	$(MAKE) early
+
+# ------------------------------------------------------------------------------
+# Copy and hit rate with an entropy image (a listed miss, so this target fails)
+# ------------------------------------------------------------------------------
+
+RATE_WORK    = build/entropy_rate
+RATE_JOBS   ?= 2
+RATE_RTL     = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RATE_SOURCES = models/fakeram_256x128.v models/fakeram7_2048x39.v models/fakeram7_256x32.v \
+               models/sram_model.v scripts/netlist_sim/icg_cells.v $(RATE_RTL) \
+               tb/skiff_wld_tb.sv tb/copy_rate_probe.sv
+
+# The bench's Verilator options, with the stall probe bound into the testbench.
+# The C++ is built at -O0, because at -O1 the testbench's main process alone
+# takes half an hour to compile, and the run takes seconds either way.
+entropy-rate:
+	mkdir -p $(RATE_WORK)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -j $(RATE_JOBS) --build-jobs $(RATE_JOBS) \
+	  --top-module skiff_wld_tb -I$(CURDIR) -Itb -Irtl -Mdir $(RATE_WORK)/obj \
+	  $(RATE_SOURCES) > $(RATE_WORK)/build.log 2>&1 || { tail -20 $(RATE_WORK)/build.log; exit 1; }
+	set -o pipefail; $(RATE_WORK)/obj/Vskiff_wld_tb +verilator+seed+1 +test=copy_rate \
+	  +period_ns=1.25 | tee $(RATE_WORK)/run.log | grep -E '^(FIGURE|PROBE|BENCH|ERROR)'
+	grep -q '^BENCH PASS' $(RATE_WORK)/run.log
+	awk '$$1 == "FIGURE" && $$2 == "entropy_copy_pixels_per_cycle" { rate = $$3; seen++ } \
+	     $$1 == "FIGURE" && $$2 == "entropy_copy_cost" { cost = $$3; seen++ } \
+	     END { if (seen != 2) { print "entropy-rate: FAIL, figures missing"; exit 1 } \
+	           if (rate < 1.0 || cost > 1.0) { \
+	             printf "entropy-rate: FAIL, %s pixels a cycle (at least 1.0), copy cost %s (at most 1.0)\n", rate, cost; exit 1 } \
+	           printf "entropy-rate: PASS, %s pixels a cycle, copy cost %s\n", rate, cost }' $(RATE_WORK)/run.log
 
 # ------------------------------------------------------------------------------
 # Proofs of mutant 110 (about five minutes, two solver processes at most)
