@@ -524,12 +524,16 @@ through routing. Section 8 gives the reviews of the loop changes.
        consumed in its symbol's cycle and a copy takes its two table reads
        (``short_copy_cost`` 1.9531 to 0.9844). Copies in an image with an
        entropy image, and fields of over 15 bits in all, still take steps
-       (Specification, section 8.4).
+       (Specification, section 8.4). With an entropy image a stretch of
+       short copies takes 1.4795 times its cycles, and copies and hits run at
+       0.9793 pixels a cycle.
      - ``rtl/prefix_decoder.sv``, ``rtl/table_builder.sv``,
        ``rtl/bit_reader.sv``
      - Short-copy stretches and ``copy_total25`` in ``+test=copies``; trial T7
        at placement (-136.3 ps against -112.9 ps); routed in P10, where the
-       symbol loop meets setup by +6.1 ps at the slow corner (+59.7 ps in P9)
+       symbol loop meets setup by +6.1 ps at the slow corner (+59.7 ps in P9),
+       and in P11; ``+test=copy_rate`` (``make entropy-rate``, which fails
+       on the entropy-image file)
    * - H1
      - Open in part. P10 missed hold by 1.07 ps at the fast corner on one
        MBIST address path into ``u_table_ram[3]``. A hold ECO stage swaps
@@ -539,7 +543,8 @@ through routing. Section 8 gives the reviews of the loop changes.
        paths) were counted by class but not reduced.
      - ``flow/eco_hold.tcl``, ``make flow-eco-hold``, now part of ``make
        signoff``
-     - P10 and P10E sign-off; ``make hold-buffers`` on P10E
+     - P10 and P10E sign-off; ``make hold-buffers`` on P10E; P11, the
+       clean ``make signoff`` of f93fcb0 with the stage, +0.08 ps
    * - M91
      - Closed. A table-build cycle budget catches the timing-only mutant.
      - Testbench

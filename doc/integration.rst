@@ -14,13 +14,16 @@ M7 for signals, with one M7 track in three left free for the SoC, and M8 and
 M9 for its supply. Ports and registers are specified in the Skiff-WLD
 Interface, and behaviour, limits and budgets in the Skiff-WLD Specification.
 
-The figures in these notes come from run P10, the layout of commit da39ca0,
-and its sign-off. The hand-off database is P10's after the hold ECO stage of
-644542d, which swapped three cells for slower threshold variants of the same
-footprint and left every wire as routed. The hand-off views, the MBIST
-sequence and the clock report below were run on that database. Its sign-off
-reads SIGNOFF OPEN: every check passes and one goal is open, so the block is
-not signed off. Section 9 lists what P10 misses.
+The figures in these notes come from run P11, the build of commit f93fcb0
+that is release 1.0, and its sign-off. One ``make signoff`` built the layout,
+ran the hold ECO stage on it, which swapped three cells for slower threshold
+variants of the same footprint and left every wire as routed, and judged the
+result. Its sign-off reads SIGNOFF OPEN: every check passes and one goal is
+open, so the block is not signed off. P11's final database is the same file
+(the same checksum) as that of run P10E, the same ECO stage run by hand on
+P10. The MBIST sequence, the hand-off views and their load test were still
+running in P11's steps when these notes were written, and their figures here
+come from the runs on P10E's database. Section 9 lists what P11 misses.
 
 2 Clocks and port timing
 ========================
@@ -41,12 +44,12 @@ the ports are clocked at about the block's mean arrival. Signals that meet the
 block at a port are expected from a register near that edge.
 
 Table 1 gives the budgets with the clock arrival at the block's own port
-registers, from the clock report of P10 (``scripts/clock_report.tcl`` on the
+registers, from the clock report of P11 (``scripts/clock_report.tcl`` on the
 extracted final layout). These arrivals count from the clock pin and include
 the ``BUFx2_ASAP7_75t_R`` that the block's constraints put on the pin and the
 5% derates.
 
-.. table:: Table 1. Port budgets and clock arrival at the port registers, run P10
+.. table:: Table 1. Port budgets and clock arrival at the port registers, run P11
 
    ===============================  ==============  ======  =========  ===============  ===============
    Ports                            Clock           Budget  Registers  SS mean, spread  FF mean, spread
@@ -76,7 +79,7 @@ report checks.
 The timing models give the insertion delay from an ideal edge at the pin, as
 clock tree paths: 289.8 to 357.9 ps for a rising ``core_clk`` at the slow
 corner and 185.5 to 255.2 ps at the fast corner, and 61.0 to 69.5 ps and 40.9
-to 47.9 ps for ``fabric_clk`` (P10's models). The SoC must time the block with
+to 47.9 ps for ``fabric_clk`` (P10E's models). The SoC must time the block with
 propagated clocks, because with an ideal clock OpenSTA takes this insertion
 out of every arc of the model (section 8.2). The clock pins should be driven
 by a strong buffer close to the pin, since the models do not follow the slew
@@ -149,9 +152,9 @@ centre of each group.
 
 Every pin's layer and position is given in ``doc/skiff_wld_pins.csv``, which
 ``scripts/pin_table.tcl`` (``make pin-table``) exported from the final
-database of run P10 (``6_final.odb``). Its 284 rows are the same as those of
+database of run P11 (``6_final.odb``). Its 284 rows are the same as those of
 the previous table, exported from the placed database of run P8, so no pin
-has moved. In P10's final database all 284 signal pins are placed FIRM.
+has moved. In P11's final database all 284 signal pins are placed FIRM.
 
 The north edge has no pins. ``core_clk`` and ``core_rst_n`` sit a little west of
 the middle of the south edge, where the clock tree starts. ``core_rst_n`` gates
@@ -164,7 +167,7 @@ without a register, and the west side has the tighter budget.
 M7 tracks run north-south at a pitch of 0.064 um from x = 0.016 um, 5,562 of
 them across the block. Every third track, at x = 0.016 + 0.192 k um (k = 0 to
 1,853), is free over the full height of the block for SoC buses that cross it,
-which is 1,854 tracks. The LEF abstract of P10 leaves these tracks open and
+which is 1,854 tracks. The LEF abstract of P10E leaves these tracks open and
 obstructs the rest of M1 to M7. M8 and M9 carry the block's supply grid and
 must not be used for SoC signals over the block.
 
@@ -179,7 +182,7 @@ of 0.064 um.
 6 Supplies
 ==========
 
-``VDD`` and ``VSS`` are pins on the block's M9 straps, 33 for each in P10,
+``VDD`` and ``VSS`` are pins on the block's M9 straps, 33 for each in P10E,
 1.6 um wide at a pitch of 10.8 um, which run north-south over the core from
 y = 1.07 um to y = 221.41 um. The LEF abstract gives their positions. The SoC
 must land its supply on every strap.
@@ -187,7 +190,7 @@ must land its supply on every strap.
 6.1 Power
 ---------
 
-Table 3 gives the power that sign-off measured on P10 at the typical corner
+Table 3 gives the power that sign-off measured on P11 at the typical corner
 (0.70 V), with parasitics extracted from the final layout and the switching
 activity of two testbench runs. The workload run (``+test=workload``) decodes
 the ten images of the sustained workload one after another, and the power is
@@ -195,7 +198,7 @@ averaged over the window that the testbench reports for them. The MBIST run
 (``+test=mbist``) is averaged over a window inside group G1, the eight window
 macros, which is the heaviest group at ``GROUPS`` = 8.
 
-.. table:: Table 3. Power, run P10, typical corner (mW, estimates)
+.. table:: Table 3. Power, run P11, typical corner (mW, estimates)
 
    ==============================  ==================  =====  ======  =====  ==========  =============
    Activity                        Window (ns)         Total  Macros  Clock  Sequential  Combinational
@@ -219,7 +222,7 @@ drop from its bumps down to the M9 pins adds to the block's. If the SoC holds
 the sum to 3%, table 4 gives what is left to its grid. The drop along a strap
 between the SoC's landing points falls in the SoC's share.
 
-.. table:: Table 4. Static IR drop, run P10 (estimates, typical-only macro views)
+.. table:: Table 4. Static IR drop, run P11 (estimates, typical-only macro views)
 
    ===============  ===============  ================  =========================  ============================
    Activity         VDD drop         VSS drop          Left to the SoC at 0.70 V  Left to the SoC at 0.63 V
@@ -270,7 +273,7 @@ After a run the block clears its color cache (2,048 ``core_clk`` cycles) before
 the next decode reads input. Macro numbers are in the Skiff-WLD Specification,
 section 7.
 
-Both sequences were run as written above on P10's routed netlist
+Both sequences were run as written above on P10E's routed netlist
 (``6_final.v``) with ``make mbist-sequence``, in one simulation after both
 resets at their minimum length: first from the test ports, then over
 AHB-Lite. The ASAP7 cells are modelled from their Liberty functions and the
@@ -280,7 +283,7 @@ ports runs from the ``core_clk`` edge after ``test_mbist`` rises to the edge
 at which ``test_mbist_done`` is seen high, and the count over AHB-Lite from
 the end of the MBIST_START write to the edge at which ``irq`` is seen high.
 
-.. table:: Table 5. MBIST run sequence on P10's routed netlist
+.. table:: Table 5. MBIST run sequence on P10E's routed netlist
 
    ==========================  =====  ===========================  ==============================  ======
    Macro held stuck            Group  Test ports                   AHB-Lite                        Result
@@ -295,10 +298,10 @@ the end of the MBIST_START write to the edge at which ``irq`` is seen high.
 
 Every run ends within 57% of the limit. Macro numbers 9 and 18 set every bit of
 ``test_mbist_macro`` between them. ``make mbist-sim`` runs the testbench's own
-MBIST cycle count (25,622 cycles on P10's routed netlist) and then this
+MBIST cycle count (25,622 cycles on P10E's routed netlist) and then this
 sequence, and the sign-off steps run it. The sign-off's gate-level runs of the
 testbench's MBIST cases, clean and with ``u_table_ram[1]`` (macro 1, G0) or
-``u_window_ram[5]`` held stuck, also passed on P10's final netlist from all
+``u_window_ram[5]`` held stuck, also passed on P11's final netlist from all
 four start states.
 
 8 Hand-off views
@@ -371,14 +374,14 @@ a signal pin, when no M7 channel is free, when a port path is missing, or when
 the fast clock-to-output is not below the slow one, which is what a model
 written with both corners loaded shows.
 
-On P10's views the test found 284 signal pins, ``VDD`` and ``VSS`` as
+On P10E's views the test found 284 signal pins, ``VDD`` and ``VSS`` as
 supplies and 1,854 free M7 channels, and passed.
 
 The target then times the same ports on the final layout with the sign-off
 constraints of ``func``, one corner a session. Table 7 gives its slack
 against the port budgets.
 
-.. table:: Table 7. Stream port slack against the budgets, run P10 (ps)
+.. table:: Table 7. Stream port slack against the budgets, run P10E (ps)
 
    ======  ================  ================  ================  ================
    Corner  ``m_axis_tdata``  ``m_axis_tdata``  ``s_axis_tdata``  ``s_axis_tdata``
@@ -396,7 +399,7 @@ Clock-to-output is the worst bit's arrival at ``m_axis_tdata`` after the
 None of these paths passes through a macro, so they do not rest on the
 typical-only macro views.
 
-.. table:: Table 8. Stream port timing of P10, models against the layout (ps)
+.. table:: Table 8. Stream port timing of P10E, models against the layout (ps)
 
    ======  ==================================  =========  ================  ===============
    Corner  Figure                              Models     Layout, no        Layout, sign-off
@@ -425,23 +428,22 @@ derates.
 9 Known misses
 ==============
 
-P10 is not signed off. The sign-off of the database after the ECO stage
-reads::
+P11 is not signed off. Its sign-off reads::
 
    SIGNOFF OPEN skiff_wld (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Setup is met by +6.1 ps at the slow corner (``u_table_ram[0]`` to
 ``u_table_ram[1]``) and hold by +0.08 ps at the fast corner (into
 ``u_row_ram[0]``), both estimates on the typical-only macro views. Before the
-ECO stage, P10's own ``make signoff`` read SIGNOFF FAIL on one hold path,
--1.07 ps at the fast corner from the MBIST address register
-``u_mbist_tables.test_addr[3]`` to ``u_table_ram[3]`` pin ``addr_in[3]``, and
-all of its other steps passed. On the database after the ECO stage the
-clock report, the MBIST sequence, the scan shift simulation, the floorplan
-check, the MBIST IR-drop run, the hand-off views and their load test were run
-again and pass, with the figures of these notes. Table 9 gives the open item.
+ECO stage, the same routed layout (run P10, which P11 repeated file for file)
+read SIGNOFF FAIL on one hold path, -1.07 ps at the fast corner from the MBIST
+address register ``u_mbist_tables.test_addr[3]`` to ``u_table_ram[3]`` pin
+``addr_in[3]``. The steps of P11's ``make signoff`` that had finished when
+these notes were written passed. ``signoff run --release`` on P11's database
+fails the ``rtl`` check, which passes in P11's own sign-off on the same
+database (README, Release 1.0). Table 9 gives the open item.
 
-.. table:: Table 9. Open item of P10's sign-off
+.. table:: Table 9. Open item of P11's sign-off
 
    =====================================  ======================================================  ==========
    Item                                   Figure                                                  Limit
@@ -449,9 +451,9 @@ again and pass, with the figures of these notes. Table 9 gives the open item.
    goal ``bench_copy_pixels_per_cycle``   0.9168 on the workload                                  at least 1
    =====================================  ======================================================  ==========
 
-The ``rtl`` check, which P9 failed, passes on P10.
+The ``rtl`` check, which P9 failed, passes in P11's own sign-off.
 
-P10 no longer has two faults of P9. Its copies run decodes
+P11 no longer has two faults of P9. Its copies run decodes
 ``copy_large_1024x1025`` (1,049,600 pixels, with copies reaching past pixel
 2^20) without error on the RTL and on both netlists (design review, B1), and
 ``bench_short_copy_cost`` reads 0.9844 with the one-step copy, within its
@@ -470,10 +472,12 @@ The following misses are known at the hand-off:
   meets its goal of 0.5.
 * In an image with an entropy image a copy costs about 10 front-end cycles,
   because the group queue restarts after every copy, and a run of cache hits
-  loses about 3 cycles at each new entropy-image word (Skiff-WLD
-  Specification, section 8.4). Both were counted on the RTL, and no bench
-  case measures them.
-* P10 holds 9,758 hold buffers (2,178 on SRAM inputs, 5,730 on scan paths,
+  loses 2 to 3 cycles at each new entropy-image word (Skiff-WLD
+  Specification, section 8.4). On a four-group test file copies and hits run
+  at 0.9793 pixels a cycle (1.0000 for the same tokens without an entropy
+  image), and its worst stretch of short copies takes 1.4795 times the
+  specified cycles (``make entropy-rate``, on the RTL).
+* P11 holds 9,758 hold buffers (2,178 on SRAM inputs, 5,730 on scan paths,
   870 on other endpoints and 980 shared between classes, by ``make
   hold-buffers``), against 9,267 in P9. The clock plan has not reduced them.
 * The timing models put the earliest output change at ``m_axis`` up to

@@ -844,14 +844,17 @@ open misses of the requirements:
 * In an image with an entropy image the group queue restarts after every
   copy, and the distance extra-bit step waits until it holds three groups
   again, about 8 cycles after the restart when the entropy-image word is
-  already held. A copy there costs about 10 front-end cycles (table 7). The
-  figure was counted on the RTL and on a simulation of the group tracker
-  alone. No bench case measures it.
+  already held. A copy there costs about 10 front-end cycles (table 7). On
+  the four-group file of the testbench's ``copy_rate`` run, a stretch of 11
+  short copies (62 pixels) takes 108 cycles against the 73 of table 7
+  (1.4795).
 * The group tracker holds one entropy-image word and fetches the next on a
-  miss, so a run of cache hits loses about 3 cycles at each new word. A run
+  miss, so a run of cache hits loses 2 to 3 cycles at each new word. A run
   of hits 2,048 pixels wide with 4-pixel blocks reads about 0.977 pixels a
   cycle by a cycle count of the tracker's logic, and 0.994 with 16-pixel
-  blocks. No bench case measures it.
+  blocks. The ``copy_rate`` run reads 0.9793 pixels a cycle over the copies
+  and hits of its four-group file, against 1.0000 for the same tokens
+  without an entropy image, and ``make entropy-rate`` fails on it.
 * A length or distance symbol with a total over 15, or whose window is short
   of its code's longest total and 15 bits, takes a step for its extra bits
   (section 6.2).
