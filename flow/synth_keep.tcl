@@ -7,11 +7,18 @@
 # the RTL.
 setattr -set keep 1 {t:$*dff*} {t:$ff} {t:$_*DFF*}
 
-# ROMs to logic
-# Left as memories, memory_dff moves the register that holds a ROM's address
-# to its data side, and that register then has no counterpart in the RTL.
+# Memories to logic
+# Left as memories, memory_dff merges a register into a read port: the one
+# that holds a ROM's address moves to its data side, and a copy of a register
+# that addresses a register array (current_group of the prefix decoder's
+# descriptors) becomes the port's address register, which memory_map then
+# rebuilds as flip-flops with generated names. Such registers have no
+# counterpart in the RTL (run P11's release reading: three unnamed
+# flip-flops, each a copy of a current_group bit, and 78 registers behind
+# them unmatched). Mapped here, before synth, every memory becomes
+# flip-flops and read multiplexers named after the RTL's array.
 memory_collect
-memory_map -rom-only
+memory_map
 
 # Registers that load a constant
 # probe_last[6:0] always loads 7'h7F, and after_multiply bits 3 and 1 are set
