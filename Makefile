@@ -87,6 +87,8 @@ formal-m110:
 	cd formal/m110 && sby -f -d ../../$(FORMAL_M110)/engine_cover engine.sby cover
 	cd formal/m110 && sby -f -d ../../$(FORMAL_M110)/front front.sby
 	cd formal/m110 && yosys -q -l ../../$(FORMAL_M110)/parser.log parser.ys
+	cd formal/m110 && sby -f -d ../../$(FORMAL_M110)/staging_prove staging.sby prove
+	cd formal/m110 && sby -f -d ../../$(FORMAL_M110)/staging_cover staging.sby cover
 
 # ------------------------------------------------------------------------------
 # Full sign-off

@@ -376,10 +376,13 @@ module engine_miter
   end
 
   // Staging is used only while the engine is idle, and the table builder reads
-  // only words that the code reader wrote since the decode began, which is
-  // later than the second cycle after a flush or reset. Both are assumed here
-  // and not proved.
+  // only words that the code reader wrote after the second cycle that follows
+  // a flush or reset. The one exception is the read that the builder issues in
+  // the cycle of the flush that stops it, which reaches the macro in the next
+  // cycle and reads a word written before the flush. Both are proved by
+  // staging.sby on the decoder front and the engine.
   logic staged;
+  logic staged_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush || after_1 || after_2) begin
@@ -387,11 +390,12 @@ module engine_miter
     end else if (stage_write) begin
       staged <= 1'b1;
     end
+    staged_last <= staged;
   end
 
   always_comb begin
     assume (!stage_ce || idle[0]);
-    assume (!stage_read || staged);
+    assume (!stage_read || staged || (after_1 && staged_last));
   end
 
   always_comb begin
