@@ -89,6 +89,8 @@ formal-m110:
 	cd formal/m110 && yosys -q -l ../../$(FORMAL_M110)/parser.log parser.ys
 	cd formal/m110 && sby -f -d ../../$(FORMAL_M110)/staging_prove staging.sby prove
 	cd formal/m110 && sby -f -d ../../$(FORMAL_M110)/staging_cover staging.sby cover
+	cd formal/m110 && sby -f -d ../../$(FORMAL_M110)/march_prove march.sby prove
+	cd formal/m110 && sby -f -d ../../$(FORMAL_M110)/march_cover march.sby cover
 
 # ------------------------------------------------------------------------------
 # Full sign-off
