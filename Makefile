@@ -75,7 +75,7 @@ entropy-rate:
 	           printf "entropy-rate: PASS, %s pixels a cycle, copy cost %s\n", rate, cost }' $(RATE_WORK)/run.log
 
 # ------------------------------------------------------------------------------
-# Proofs of mutant 110 (about five minutes, two solver processes at most)
+# Proofs of mutant 110 (about 36 minutes, two solver processes at most)
 # ------------------------------------------------------------------------------
 
 FORMAL_M110 = build/formal/m110

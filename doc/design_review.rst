@@ -550,8 +550,8 @@ through routing. Section 8 gives the reviews of the loop changes.
      - Testbench
      - ``code_sparse_lengths`` in ``+test=codes`` (6,368 cycles, budget 6,559)
    * - M110
-     - Partly closed by proof. The same mutant is number 112 in the draw of
-       the RTL with the one-step copy. It sets ``assemble_valid`` instead of
+     - Closed by proof. The same mutant is number 112 in the draw of the
+       RTL with the one-step copy. It sets ``assemble_valid`` instead of
        clearing it on a reset or flush (``rtl/backref_engine.sv``, line 701).
        In the two cycles that follow, the engine's idle is low, and when the
        last assembled pixel ended a word the mutant writes that word to its
@@ -560,20 +560,29 @@ through routing. Section 8 gives the reviews of the loop changes.
        match, and that neither the engine nor staging reads the rewritten
        word before both copies have written it again. An equivalence proof of
        the header parser and core control shows that back_idle is not used in
-       the cycles where it can differ, so no status, interrupt, event or
-       done and busy timing changes. The engine proof assumes three things of
-       its neighbours: the first token after a flush or reset is an image
-       token (proved on the decoder front), staging is used only while the
-       engine is idle, and the table builder reads only staging words that
-       the code reader wrote after the flush or reset. The last two are not
-       proved (property-directed attempts at both were stopped after 10 and
-       12 minutes), and neither is the memory test's independence of the old
-       window contents, which rests on March C- writing each word before it
-       reads it.
+       the cycles where it can differ, so no status, interrupt, event or done
+       and busy timing changes. The engine proof rests on three properties of
+       its neighbours, each proved on the RTL. The first token after a flush
+       or reset is an image token (decoder front). Staging is used only while
+       the engine is idle. The table builder reads only staging words that
+       the code reader wrote after the second cycle that follows a flush or
+       reset, except for the read that it issues in the cycle of the flush
+       that stops it. That read reaches the macro one cycle after the flush
+       and finds a word staged before it. The engine proof first assumed no
+       such read, and a cover now reaches it (an abort during a scan), so the
+       engine proof allows it when the word was staged before the flush. The
+       staging properties are proved by a 6-step induction over the decoder
+       front and the engine, with the rest of the back end reduced to a free
+       term in back_idle. A 4-step induction over the window's MBIST
+       controller shows that March C- writes every word before it reads it,
+       so the memory test does not depend on the old window contents. Every
+       proof starts from the state with all registers at zero and takes the
+       reset as a free input.
      - None to the RTL; proofs in ``formal/m110/``
-     - ``make formal-m110``, 5 min in all: engine induction 55 s, covers of
-       the idle difference and the extra write 4 s, token order 40 s, parser
-       equivalence 200 s
+     - ``make formal-m110``, 36 min in all from a clean checkout: engine
+       induction 55 s, covers of the idle difference and the extra write 5 s,
+       token order 47 s, parser equivalence 228 s, staging induction 14 s and
+       covers 25 min, March C- induction under 1 s and cover 253 s
    * - M26
      - Closed. The fault run on ``u_window_ram[5]`` is one of the twelve bench
        runs, in place of the extra run.
