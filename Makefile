@@ -75,7 +75,7 @@ entropy-rate:
 	           printf "entropy-rate: PASS, %s pixels a cycle, copy cost %s\n", rate, cost }' $(RATE_WORK)/run.log
 
 # ------------------------------------------------------------------------------
-# Proofs of mutant 110 (about five minutes, two solver processes at most)
+# Proofs of mutant 110 (about 36 minutes, two solver processes at most)
 # ------------------------------------------------------------------------------
 
 FORMAL_M110 = build/formal/m110
@@ -87,6 +87,10 @@ formal-m110:
 	cd formal/m110 && sby -f -d ../../$(FORMAL_M110)/engine_cover engine.sby cover
 	cd formal/m110 && sby -f -d ../../$(FORMAL_M110)/front front.sby
 	cd formal/m110 && yosys -q -l ../../$(FORMAL_M110)/parser.log parser.ys
+	cd formal/m110 && sby -f -d ../../$(FORMAL_M110)/staging_prove staging.sby prove
+	cd formal/m110 && sby -f -d ../../$(FORMAL_M110)/staging_cover staging.sby cover
+	cd formal/m110 && sby -f -d ../../$(FORMAL_M110)/march_prove march.sby prove
+	cd formal/m110 && sby -f -d ../../$(FORMAL_M110)/march_cover march.sby cover
 
 # ------------------------------------------------------------------------------
 # Full sign-off
