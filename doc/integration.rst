@@ -14,8 +14,11 @@ M7 for signals, with one M7 track in three left free for the SoC, and M8 and
 M9 for its supply. Ports and registers are specified in the Skiff-WLD
 Interface, and behaviour, limits and budgets in the Skiff-WLD Specification.
 
-The figures in these notes come from run P11, the build of commit f93fcb0
-that is release 1.0, and its sign-off. One ``make signoff`` built the layout,
+The figures in these notes come from run P11, the build of commit f93fcb0,
+and its sign-off. P11 is not the release: its release run failed the ``rtl``
+check, and release 1.0 is built again from commit d4cdd83, which changes only
+synthesis (run P12). None of P12's figures is in these notes yet, since its
+run had not finished when they were written. One ``make signoff`` built the layout,
 ran the hold ECO stage on it, which swapped three cells for slower threshold
 variants of the same footprint and left every wire as routed, and judged the
 result. Its sign-off reads SIGNOFF OPEN: every check passes and one goal is
@@ -441,7 +444,10 @@ address register ``u_mbist_tables.test_addr[3]`` to ``u_table_ram[3]`` pin
 ``addr_in[3]``. The steps of P11's ``make signoff`` that had finished when
 these notes were written passed. ``signoff run --release`` on P11's database
 fails the ``rtl`` check, which passes in P11's own sign-off on the same
-database (README, Release 1.0). Table 9 gives the open item.
+database, on three flip-flops that synthesis made as unnamed copies of
+``u_prefix_decoder.current_group``. Commit d4cdd83 removes them, and its
+build (run P12) replaces P11 as the release candidate. Table 9 gives the
+open item of P11's own sign-off.
 
 .. table:: Table 9. Open item of P11's sign-off
 

@@ -9,7 +9,7 @@ level, `skiff_wld`, in ASAP7 at 800 MHz, with 20 SRAM macros at the default of
 eight prefix-code groups (`GROUPS` = 8), implemented with
 OpenROAD-flow-scripts through the project's own Tcl hooks.
 
-![Routed layout, run P11 (release 1.0)](runs/p11_final.png)
+![Routed layout, run P11](runs/p11_final.png)
 
 The picture is run P11's final database, without fill and decap cells, drawn
 by `make picture`: SRAM columns on the north edge, the decoder in the
@@ -18,67 +18,65 @@ clock pins in red, pins in green.
 
 ## Status
 
-The design is not signed off. Release 1.0 is commit f93fcb0, made with two
-items open: the copy-rate goal, and the `rtl` check, which fails in the
-release run only.
+The design is not signed off. Release 1.0 is being built again, from commit
+d4cdd83, by run P12. Its first build, run P11 of commit f93fcb0, passed its
+own sign-off with only the listed copy-rate goal open, but the release run
+(`signoff run --release`) failed the `rtl` check on the same database. The
+cause was three flip-flops that synthesis had made as copies of the prefix
+decoder's `current_group` bits, without the RTL's names. Commit d4cdd83 maps
+every memory to flip-flops before synthesis, so that no such copy is made.
+On its synthesized netlist the `rtl` check proves every register and macro
+input, in the main reading and in the release run's, with no point left to
+random runs (record S2 of runs/runs.rst).
 
-Run P11 is a clean `make signoff SIGNOFF_FLAGS=--record` of f93fcb0. It
-builds the layout, runs the hold ECO stage on it and judges the result, in
-one command. Its sign-off reads SIGNOFF OPEN: 27 checks pass, and the only
-open item is the listed copy-rate goal. The steps of `make signoff` that had
-finished when this was written (the MBIST IR-drop run, the floorplan check,
-the clock report and the scan shift simulation) pass. The MBIST sequence,
-the four-state run, the hand-off views and their load test were still
-running, and their figures come from the same runs on P10E's database, which
-is the same file. `signoff run --release` on the same database fails the `rtl` check,
-which passed in P11's own sign-off (section Release 1.0). The figures of the table come from P11, and
-runs/signoff.csv holds them. The records are in runs/runs.rst. P11's final
-database is the same file as that of the earlier run P10E (P10 of da39ca0
-with the hold ECO stage run by hand), since the flow repeated P10 byte for
-byte at a fixed thread count.
+The figures of the table come from P11, the last run with a whole sign-off,
+and runs/signoff.csv holds them. When this was written, P12 had routed
+its layout with no violation, and the flow's final report read -13.6 ps of
+setup and +6.7 ps of hold with the flow's margins (P11: -44.1 ps and
+-4.1 ps); its hold ECO stage was running, and its sign-off had not run. The records are in
+runs/runs.rst.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Core clock 800 MHz, setup at SS 0.63 V 100 C | +6.1 ps worst in `func` and `mbist`, on the symbol loop from `u_table_ram[0]` to the address of `u_table_ram[1]` (estimate: typical-only SRAM views); +48.6 ps at TT, +68.3 ps at FF | P11 sign-off | met |
 | Hold, 8 ps uncertainty, every mode and corner | +0.08 ps worst (FF, into `u_row_ram[0]`, estimate); -1.07 ps before the ECO stage | P11 sign-off | met |
 | Routing, DRC, LVS, IR drop (3%) | 0 router violations, DRC and LVS pass, 0.93% drop (estimate) | P11 sign-off | met |
-| Netlist register by register against the RTL | pass in the main run (22 of 30,924 compare points rest on 64 random runs of 20,000 cycles); fails in the release run (section Release 1.0) | P11 sign-off `rtl` and release run | open |
+| Netlist register by register against the RTL | P11: passes in the main run (22 of 30,924 compare points rest on 64 random runs of 20,000 cycles), fails in the release run. d4cdd83's synthesized netlist: every point proved in both runs | P11 sign-off and release run; record S2 | open until P12's release run |
 | Pixels bit-exact with libwebp | bench passes on the RTL (12 runs) and on P11's netlists from four starts | P11 sign-off | met |
 | At least 0.5 pixels a cycle over the workload | 0.6003 | P11 sign-off | met |
 | One pixel a cycle inside copies and cache hits | 0.9168 on the workload (long-code hits in `wl_swatches_64x64`), listed after three attempts; short copies 0.9844 of the specified cycles; 0.9793 with an entropy image (`make entropy-rate`, RTL) | P11 sign-off | open (listed) |
-| MBIST March C- within 45,000 cycles | 25,622 cycles; on the routed netlist 25,616 from the test ports and 25,622 over AHB-Lite | P11 sign-off and `make mbist-sim` | met |
-| Mutants | pass | P11 sign-off | met |
+| MBIST March C- within 45,000 cycles | 25,622 cycles; on the routed netlist 25,616 from the test ports and 25,622 over AHB-Lite | P11 sign-off and `make mbist-sim` on P10E's database, the same file | met |
+| Mutants | pass; survivor 110 proved equivalent at the ports (`make formal-m110`) | P11 sign-off; proofs of d656e21 | met |
 | Power on the workload | 107.8 mW (estimate); 107.8 mW and 0.92% IR drop with MBIST group G1 | P11 sign-off and its MBIST IR-drop run | recorded |
 | Each SRAM clock within 20 ps of its loop's registers at SS (finding D1) | worst -12.9 ps (`u_cache_ram`), `u_table_ram[1]` +1.4 ps | P11 clock report | met |
 | Outline 1.6:1, die 77,000 to 79,800 um2 | die 355.968 x 222.480 um, 79,196 um2, 51.8% utilization | P11 | met |
 
 ## Release 1.0
 
-Release 1.0 is commit f93fcb0, built by run P11. It is not signed off.
-`signoff run signoff/skiff_wld.toml --release` was started on P11's database
-beside P11's steps. When this was written it had passed every check it had
-finished but `rtl`, and `drc` and `mutants` were still running, so it had
-printed no verdict:
+Release 1.0 is to be commit d4cdd83, built by run P12 with one clean `make
+signoff`, followed by `signoff run signoff/skiff_wld.toml --release` on its
+database. It is not signed off.When this was written P12 was in its
+hold ECO stage, and neither its sign-off, its steps nor the release run had
+started, so none of them has a verdict here.
+
+The first build, P11 of f93fcb0, is not a release. Its own sign-off read
+SIGNOFF OPEN with only the listed copy-rate goal, and its release run failed
+`rtl`:
 
     PASS  gatesim      24 of 24 items passed, 4768 s
     FAIL  rtl          4 of 6 items passed, 5841 s
+            note: 3 registers of the final netlist have no partner: _144707_, _144708_, _144709_
 
-The `rtl` check fails only in the release run. P11's own sign-off proved
-9,450 of the 9,472 registers and all 2,598 macro inputs equal to the RTL on
-the same database, and left 22 compare points to 64 random runs of 20,000
-cycles, which found no difference. In the release run the check went on to
-read the RTL a second time, optimised (its `read_slang-optimised` step),
-which the main run did not do, so the release bars appear not to accept
-points that rest on random runs. In that second reading 23 of its registers had no partner in the
-netlist (`u_color_cache.hash_sum_q[2:0]` and bits of
-`u_table_builder.ends` among them), and all 78 registers that it reports as
-different, and the 36 macro inputs it left undecided, lie behind those 23.
-This is taken as a miss of the proof, not as a netlist that differs from the
-RTL, but it was not shown: the fix is for synthesis to keep the registers'
-names, so that the proof decides the 22 points, and it needs a new build.
-Sign-off's pending list cannot hold the item, since its row would stand
-under a check that passes in the main run. The copy-rate goal is listed in `signoff/pending` with its
-reason.
+That release run had passed every other check it finished, and it was
+stopped with the session that ran it while `drc` and `mutants` were still
+running, so it printed no verdict. P11's own sign-off had proved 9,450 of
+9,472 registers and left 22 compare points to random runs. The release run
+read the RTL a second time, optimised, and reported 78 registers that
+differ, every one behind the three unnamed flip-flops. Those are copies of
+`u_prefix_decoder.current_group[2:0]` (each has the same D input as one of
+its bits) that Yosys's `memory_dff` made as the address register of the
+`descriptors` array's read port. Commit d4cdd83 is the fix, and it changes
+nothing but synthesis (record S2).
 
 Closed in release 1.0, each with its test or run in the design review:
 - throughput of short copies (finding S1): length and distance carry their
@@ -91,21 +89,25 @@ Closed in release 1.0, each with its test or run in the design review:
   initial values in the netlist (D6), the loop-latency assertions, the
   mutant survivor 91 and the MBIST fault run of mutant 26 among the twelve
   bench runs.
-- the `rtl` check of the netlist against the RTL, the hold miss of the
-  routed layout (by the ECO stage), the pin order and pin table, the MBIST
-  sequence on the routed netlist from both paths, and the hand-off views with
-  their load test.
+- the hold miss of the routed layout (by the ECO stage), the pin order and
+  pin table, the MBIST sequence on the routed netlist from both paths, and
+  the hand-off views with their load test, all shown on P11's database so
+  far.
+- mutant 110, shown equivalent at the ports by `make formal-m110`, whose
+  assumptions on the engine's neighbours are now proved as well (commit
+  d656e21, after d4cdd83, which adds proofs only).
 
 The hand-off views are built by `make handoff` into `build/handoff/` from
-the final database (P11's own build of them had not finished when this was
-written, and the load-test figures come from P10E's, the same database): the GDS, the LEF abstract (free M7 tracks open,
-supply pins on M9), Liberty and SPEF for the slow and fast corners, the
-netlist and the SDC of each mode. The pin table is `doc/skiff_wld_pins.csv`,
-and the integration notes (doc/integration.rst) give the pin order, the MBIST
+the final database: the GDS, the LEF abstract (free M7 tracks open, supply
+pins on M9), Liberty and SPEF for the slow and fast corners, the netlist and
+the SDC of each mode. The pin table is `doc/skiff_wld_pins.csv`, and the
+integration notes (doc/integration.rst) give the pin order, the MBIST
 sequence with its cycle counts, power, IR drop, clock insertion delays and
-every known miss.
+every known miss. Both, and the figures of the load test, come from P11 (and
+P10E, the same database) until P12's steps have run.
 
 Open in release 1.0:
+- P12's sign-off, steps and release run (see above).
 - runs of cache hits on green codes longer than the 8-bit root take two table
   reads a pixel (review finding C1), so `bench_copy_pixels_per_cycle` reads
   0.9168. Three designs that read every green code once reach 1.0000 in the
@@ -116,13 +118,13 @@ Open in release 1.0:
   (1.0000 for the same tokens without the entropy image), and its worst
   stretch of short copies takes 1.4795 times the specified cycles, about
   10 front-end cycles a copy. The target fails, as a listed miss.
-- the margins are thin: setup +6.1 ps on the symbol loop, which the one-step
-  copy took from +59.7 ps in P9, and hold +0.08 ps after the ECO stage, whose
-  remaining paths under its 5 ps margin had no cell it may swap.
-- hold buffers: 9,758 (2,178 on SRAM inputs, 5,730 on scan paths), against
-  9,267 in P9; not reduced.
-- mutant 110 is shown equivalent at the ports by `make formal-m110` only
-  under three assumptions on its neighbours, two of which are not proved.
+- the margins are thin: setup +6.1 ps on the symbol loop in P11, and hold
+  +0.08 ps after the ECO stage, whose remaining paths under its 5 ps margin
+  had no cell it may swap.
+- hold buffers: 9,758 in P11 (2,178 on SRAM inputs, 5,730 on scan paths);
+  not reduced by design, though P12's flow inserted fewer (record P12).
+- the proofs of mutant 110 start from all registers at zero with the reset
+  free, so a power-up state before the reset is not covered.
 - `make flow-eco` (timing repair and a full reroute) has not run to the end:
   its one run, on P10's routed database, was stopped in detailed routing
   (record E1).
