@@ -479,7 +479,8 @@ through routing. Section 8 gives the reviews of the loop changes.
      - ``flow/cts_repair.tcl``; the ECO stage resizes a branch over 10 ps
      - Clock report on P9 at the slow corner, which fails over 20 ps (it
        failed on P7 at +46.8 and +46.4 ps); on P10 and P10E every SRAM is
-       within 20 ps (worst ``u_cache_ram`` -12.9 ps)
+       within 20 ps (worst ``u_cache_ram`` -12.9 ps), and on P12 (release
+       1.0) from -5.9 to +11.9 ps
    * - D2
      - Closed. The flow SDC's margin is now a late derate of 1.33 on the table
        macros' read, so it reaches every loop path that starts at the read
@@ -532,7 +533,7 @@ through routing. Section 8 gives the reviews of the loop changes.
      - Short-copy stretches and ``copy_total25`` in ``+test=copies``; trial T7
        at placement (-136.3 ps against -112.9 ps); routed in P10, where the
        symbol loop meets setup by +6.1 ps at the slow corner (+59.7 ps in P9),
-       and in P11; ``+test=copy_rate`` (``make entropy-rate``, which fails
+       in P11, and in P12 by +36.6 ps; ``+test=copy_rate`` (``make entropy-rate``, which fails
        on the entropy-image file)
    * - H1
      - Open in part. P10 missed hold by 1.07 ps at the fast corner on one
@@ -544,7 +545,9 @@ through routing. Section 8 gives the reviews of the loop changes.
      - ``flow/eco_hold.tcl``, ``make flow-eco-hold``, now part of ``make
        signoff``
      - P10 and P10E sign-off; ``make hold-buffers`` on P10E; P11, the
-       clean ``make signoff`` of f93fcb0 with the stage, +0.08 ps
+       clean ``make signoff`` of f93fcb0 with the stage, +0.08 ps; P12, the
+       clean ``make signoff`` of d4cdd83, +9.4 ps before the stage, which
+       swapped nothing, with 9,240 hold buffers (5,408 on scan paths)
    * - M91
      - Closed. A table-build cycle budget catches the timing-only mutant.
      - Testbench

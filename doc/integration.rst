@@ -14,19 +14,13 @@ M7 for signals, with one M7 track in three left free for the SoC, and M8 and
 M9 for its supply. Ports and registers are specified in the Skiff-WLD
 Interface, and behaviour, limits and budgets in the Skiff-WLD Specification.
 
-The figures in these notes come from run P11, the build of commit f93fcb0,
-and its sign-off. P11 is not the release: its release run failed the ``rtl``
-check, and release 1.0 is built again from commit d4cdd83, which changes only
-synthesis (run P12). None of P12's figures is in these notes yet, since its
-run had not finished when they were written. One ``make signoff`` built the layout,
-ran the hold ECO stage on it, which swapped three cells for slower threshold
-variants of the same footprint and left every wire as routed, and judged the
-result. Its sign-off reads SIGNOFF OPEN: every check passes and one goal is
-open, so the block is not signed off. P11's final database is the same file
-(the same checksum) as that of run P10E, the same ECO stage run by hand on
-P10. The MBIST sequence, the hand-off views and their load test were still
-running in P11's steps when these notes were written, and their figures here
-come from the runs on P10E's database. Section 9 lists what P11 misses.
+The figures in these notes come from run P12, the build of commit d4cdd83
+(release 1.0), and its sign-off. One ``make signoff`` built the layout, ran
+the hold ECO stage on it, which found no path under its margin and changed
+nothing, and judged the result. Its sign-off reads SIGNOFF OPEN: every check
+passes and one goal is open, so the block is not signed off. The MBIST
+sequence, the hand-off views and their load test come from the same run's
+steps. Section 9 lists what P12 misses.
 
 2 Clocks and port timing
 ========================
@@ -47,42 +41,42 @@ the ports are clocked at about the block's mean arrival. Signals that meet the
 block at a port are expected from a register near that edge.
 
 Table 1 gives the budgets with the clock arrival at the block's own port
-registers, from the clock report of P11 (``scripts/clock_report.tcl`` on the
+registers, from the clock report of P12 (``scripts/clock_report.tcl`` on the
 extracted final layout). These arrivals count from the clock pin and include
 the ``BUFx2_ASAP7_75t_R`` that the block's constraints put on the pin and the
 5% derates.
 
-.. table:: Table 1. Port budgets and clock arrival at the port registers, run P11
+.. table:: Table 1. Port budgets and clock arrival at the port registers, run P12
 
    ===============================  ==============  ======  =========  ===============  ===============
    Ports                            Clock           Budget  Registers  SS mean, spread  FF mean, spread
                                                     (ns)               (ps)             (ps)
    ===============================  ==============  ======  =========  ===============  ===============
-   ``s_axis_t*`` inputs             ``core_clk``    0.5     160        430.7, 29.4      274.2, 28.1
-   ``s_axis_tready``                ``core_clk``    0.5     1          409.7            254.3
-   ``m_axis_t*`` outputs            ``core_clk``    0.45    75         429.0, 8.1       277.5, 8.2
-   ``m_axis_tready``                ``core_clk``    0.45    185        425.2, 26.6      273.5, 27.8
+   ``s_axis_t*`` inputs             ``core_clk``    0.5     160        419.4, 26.5      263.7, 23.3
+   ``s_axis_tready``                ``core_clk``    0.5     1          408.2            251.7
+   ``m_axis_t*`` outputs            ``core_clk``    0.45    75         422.0, 11.3      271.7, 11.0
+   ``m_axis_tready``                ``core_clk``    0.45    185        418.1, 27.9      267.1, 30.7
    ``core_rst_n``                   ``core_clk``    0.5
-   AHB-Lite inputs                  ``fabric_clk``  1.1     27         108.8, 2.7       62.7, 2.8
-   AHB-Lite outputs, ``irq``        ``fabric_clk``  1.1     3          108.8, 1.5       62.6, 1.4
+   AHB-Lite inputs                  ``fabric_clk``  1.1     27         112.5, 2.7       63.8, 3.1
+   AHB-Lite outputs, ``irq``        ``fabric_clk``  1.1     3          112.7, 1.0       64.0, 1.2
    ``fabric_rst_n``                 ``fabric_clk``  1.1
    test ports                       see the         4.0
                                     Interface
-   all ``core_clk`` registers       ``core_clk``            9,256      411.0, 57.5      257.2, 64.7
-   all ``fabric_clk`` registers     ``fabric_clk``          110        109.0, 4.8       62.9, 4.8
+   all ``core_clk`` registers       ``core_clk``            9,253      407.7, 46.6      254.3, 45.7
+   all ``fabric_clk`` registers     ``fabric_clk``          110        113.2, 5.3       64.6, 5.5
    ===============================  ==============  ======  =========  ===============  ===============
 
 The port registers of each stream sit within 20 ps of the mean of all
-``core_clk`` registers at the slow corner (19.7 ps for the bitstream inputs),
+``core_clk`` registers at the slow corner (14.3 ps for the pixel outputs),
 and those of the AHB-Lite port within 1 ps of the ``fabric_clk`` mean. The 20
 SRAM clock pins arrive within 20 ps of the mean of the registers at the other
-end of their paths at the slow corner (-12.9 to +10.8 ps), which the clock
+end of their paths at the slow corner (-5.9 to +11.9 ps), which the clock
 report checks.
 
 The timing models give the insertion delay from an ideal edge at the pin, as
-clock tree paths: 289.8 to 357.9 ps for a rising ``core_clk`` at the slow
-corner and 185.5 to 255.2 ps at the fast corner, and 61.0 to 69.5 ps and 40.9
-to 47.9 ps for ``fabric_clk`` (P10E's models). The SoC must time the block with
+clock tree paths: 288.8 to 344.8 ps for a rising ``core_clk`` at the slow
+corner and 188.5 to 240.4 ps at the fast corner, and 62.0 to 71.0 ps and 41.6
+to 49.4 ps for ``fabric_clk`` (P12's models). The SoC must time the block with
 propagated clocks, because with an ideal clock OpenSTA takes this insertion
 out of every arc of the model (section 8.2). The clock pins should be driven
 by a strong buffer close to the pin, since the models do not follow the slew
@@ -155,9 +149,10 @@ centre of each group.
 
 Every pin's layer and position is given in ``doc/skiff_wld_pins.csv``, which
 ``scripts/pin_table.tcl`` (``make pin-table``) exported from the final
-database of run P11 (``6_final.odb``). Its 284 rows are the same as those of
-the previous table, exported from the placed database of run P8, so no pin
-has moved. In P11's final database all 284 signal pins are placed FIRM.
+database of run P12 (``6_final.odb``). Its 284 rows are the same as those of
+the tables exported from P11's final database and from the placed database of
+run P8, so no pin has moved. In P12's final database all 284 signal pins are
+placed FIRM.
 
 The north edge has no pins. ``core_clk`` and ``core_rst_n`` sit a little west of
 the middle of the south edge, where the clock tree starts. ``core_rst_n`` gates
@@ -170,7 +165,7 @@ without a register, and the west side has the tighter budget.
 M7 tracks run north-south at a pitch of 0.064 um from x = 0.016 um, 5,562 of
 them across the block. Every third track, at x = 0.016 + 0.192 k um (k = 0 to
 1,853), is free over the full height of the block for SoC buses that cross it,
-which is 1,854 tracks. The LEF abstract of P10E leaves these tracks open and
+which is 1,854 tracks. The LEF abstract of P12 leaves these tracks open and
 obstructs the rest of M1 to M7. M8 and M9 carry the block's supply grid and
 must not be used for SoC signals over the block.
 
@@ -185,7 +180,7 @@ of 0.064 um.
 6 Supplies
 ==========
 
-``VDD`` and ``VSS`` are pins on the block's M9 straps, 33 for each in P10E,
+``VDD`` and ``VSS`` are pins on the block's M9 straps, 33 for each in P12,
 1.6 um wide at a pitch of 10.8 um, which run north-south over the core from
 y = 1.07 um to y = 221.41 um. The LEF abstract gives their positions. The SoC
 must land its supply on every strap.
@@ -193,7 +188,7 @@ must land its supply on every strap.
 6.1 Power
 ---------
 
-Table 3 gives the power that sign-off measured on P11 at the typical corner
+Table 3 gives the power that sign-off measured on P12 at the typical corner
 (0.70 V), with parasitics extracted from the final layout and the switching
 activity of two testbench runs. The workload run (``+test=workload``) decodes
 the ten images of the sustained workload one after another, and the power is
@@ -201,18 +196,18 @@ averaged over the window that the testbench reports for them. The MBIST run
 (``+test=mbist``) is averaged over a window inside group G1, the eight window
 macros, which is the heaviest group at ``GROUPS`` = 8.
 
-.. table:: Table 3. Power, run P11, typical corner (mW, estimates)
+.. table:: Table 3. Power, run P12, typical corner (mW, estimates)
 
    ==============================  ==================  =====  ======  =====  ==========  =============
    Activity                        Window (ns)         Total  Macros  Clock  Sequential  Combinational
    ==============================  ==================  =====  ======  =====  ==========  =============
    workload, ten images            2,802 to 74,183     107.8  85.0    11.3   9.2         2.2
-   MBIST, group G1                 62,032 to 65,201    107.8  86.0    11.5   9.4         0.9
+   MBIST, group G1                 62,032 to 65,201    107.9  86.1    11.6   9.4         0.9
    ==============================  ==================  =====  ======  =====  ==========  =============
 
 The macro figures hold the specification's estimate of 39.3 mW for the 20
 macros, and the rest comes from the typical-only macro views' own tables
-(45.7 mW on the workload, 46.7 mW in G1). Both totals are therefore
+(45.7 mW on the workload, 46.8 mW in G1). Both totals are therefore
 estimates. Leakage is 2.7 mW of each total.
 
 6.2 Static IR drop
@@ -225,20 +220,22 @@ drop from its bumps down to the M9 pins adds to the block's. If the SoC holds
 the sum to 3%, table 4 gives what is left to its grid. The drop along a strap
 between the SoC's landing points falls in the SoC's share.
 
-.. table:: Table 4. Static IR drop, run P11 (estimates, typical-only macro views)
+.. table:: Table 4. Static IR drop, run P12 (estimates, typical-only macro views)
 
    ===============  ===============  ================  =========================  ============================
    Activity         VDD drop         VSS drop          Left to the SoC at 0.70 V  Left to the SoC at 0.63 V
    ===============  ===============  ================  =========================  ============================
-   workload         5.94 mV (0.85%)  6.51 mV (0.93%)   15.1 mV VDD, 14.5 mV VSS   13.0 mV VDD, 12.4 mV VSS
-   MBIST, G1        5.95 mV (0.85%)  6.42 mV (0.92%)   15.0 mV VDD, 14.6 mV VSS   12.9 mV VDD, 12.5 mV VSS
+   workload         7.98 mV (1.14%)  8.53 mV (1.22%)   13.0 mV VDD, 12.5 mV VSS   10.9 mV VDD, 10.4 mV VSS
+   MBIST, G1        7.95 mV (1.14%)  8.40 mV (1.20%)   13.1 mV VDD, 12.6 mV VSS   11.0 mV VDD, 10.5 mV VSS
    ===============  ===============  ================  =========================  ============================
 
 In both runs the worst VDD point is the ``core_clk`` clock buffer
-``clkbuf_6_57_0_core_clk_regs`` at (281.0, 146.1) um and the worst VSS point
-the macro clock buffer ``clkbuf_macro_12`` at (281.0, 137.7) um. VSS leaves
-the SoC the smaller share, 12.4 mV at the slow corner's supply on the
-workload.
+``clkbuf_6_56_0_core_clk_regs`` at (281.0, 141.8) um and the worst VSS point
+the ``core_clk`` clock buffer ``clkbuf_3_5_0_core_clk_regs`` at (281.0,
+64.3) um. VSS leaves the SoC the smaller share, 10.4 mV at the slow corner's
+supply on the workload. The drop is larger than P11's (0.93% on VSS) at the
+same power; the worst points are clock buffers in both runs, and the cause of
+the difference was not analysed.
 
 7 Memory BIST run sequence
 ==========================
@@ -276,7 +273,7 @@ After a run the block clears its color cache (2,048 ``core_clk`` cycles) before
 the next decode reads input. Macro numbers are in the Skiff-WLD Specification,
 section 7.
 
-Both sequences were run as written above on P10E's routed netlist
+Both sequences were run as written above on P12's routed netlist
 (``6_final.v``) with ``make mbist-sequence``, in one simulation after both
 resets at their minimum length: first from the test ports, then over
 AHB-Lite. The ASAP7 cells are modelled from their Liberty functions and the
@@ -286,7 +283,7 @@ ports runs from the ``core_clk`` edge after ``test_mbist`` rises to the edge
 at which ``test_mbist_done`` is seen high, and the count over AHB-Lite from
 the end of the MBIST_START write to the edge at which ``irq`` is seen high.
 
-.. table:: Table 5. MBIST run sequence on P10E's routed netlist
+.. table:: Table 5. MBIST run sequence on P12's routed netlist
 
    ==========================  =====  ===========================  ==============================  ======
    Macro held stuck            Group  Test ports                   AHB-Lite                        Result
@@ -301,10 +298,10 @@ the end of the MBIST_START write to the edge at which ``irq`` is seen high.
 
 Every run ends within 57% of the limit. Macro numbers 9 and 18 set every bit of
 ``test_mbist_macro`` between them. ``make mbist-sim`` runs the testbench's own
-MBIST cycle count (25,622 cycles on P10E's routed netlist) and then this
+MBIST cycle count (25,622 cycles on P12's routed netlist) and then this
 sequence, and the sign-off steps run it. The sign-off's gate-level runs of the
 testbench's MBIST cases, clean and with ``u_table_ram[1]`` (macro 1, G0) or
-``u_window_ram[5]`` held stuck, also passed on P11's final netlist from all
+``u_window_ram[5]`` held stuck, also passed on P12's final netlist from all
 four start states.
 
 8 Hand-off views
@@ -377,52 +374,53 @@ a signal pin, when no M7 channel is free, when a port path is missing, or when
 the fast clock-to-output is not below the slow one, which is what a model
 written with both corners loaded shows.
 
-On P10E's views the test found 284 signal pins, ``VDD`` and ``VSS`` as
+On P12's views the test found 284 signal pins, ``VDD`` and ``VSS`` as
 supplies and 1,854 free M7 channels, and passed.
 
 The target then times the same ports on the final layout with the sign-off
 constraints of ``func``, one corner a session. Table 7 gives its slack
 against the port budgets.
 
-.. table:: Table 7. Stream port slack against the budgets, run P10E (ps)
+.. table:: Table 7. Stream port slack against the budgets, run P12 (ps)
 
    ======  ================  ================  ================  ================
    Corner  ``m_axis_tdata``  ``m_axis_tdata``  ``s_axis_tdata``  ``s_axis_tdata``
            setup             hold              setup             hold
    ======  ================  ================  ================  ================
-   slow    566.7             116.0             330.9             111.5
-   fast    656.6             65.5              524.6             32.1
+   slow    572.4             113.8             326.1             83.5
+   fast    660.0             60.4              523.7             21.3
    ======  ================  ================  ================  ================
 
 Table 8 compares the timing models with the layout at the same ports.
 Clock-to-output is the worst bit's arrival at ``m_axis_tdata`` after the
 ``core_clk`` edge at the pin, at 10 fF. Setup and hold are those of
 ``s_axis_tdata`` against that edge, without uncertainty. The latest output is
-``m_axis_tdata[5]`` and the worst setup ``s_axis_tdata[47]`` at both corners.
+``m_axis_tdata[16]`` at both corners, and the worst setup ``s_axis_tdata[23]``
+(``s_axis_tdata[60]`` with the sign-off constraints).
 None of these paths passes through a macro, so they do not rest on the
 typical-only macro views.
 
-.. table:: Table 8. Stream port timing of P10E, models against the layout (ps)
+.. table:: Table 8. Stream port timing of P12, models against the layout (ps)
 
    ======  ==================================  =========  ================  ===============
    Corner  Figure                              Models     Layout, no        Layout, sign-off
                                                           drivers or        constraints
                                                           derates
    ======  ==================================  =========  ================  ===============
-   slow    clock-to-output, latest             515.6      516.1             611.2
-   slow    clock-to-output, earliest           465.1      441.4             478.3
-   slow    setup                               -3.2       -3.2              -24.8
-   slow    hold                                143.8      143.8             234.9
-   fast    clock-to-output, latest             326.9      327.4             367.6
-   fast    clock-to-output, earliest           305.0      289.7             295.8
-   fast    setup                               -65.5      -65.5             -64.7
-   fast    hold                                144.4      144.4             182.1
+   slow    clock-to-output, latest             507.1      507.6             602.5
+   slow    clock-to-output, earliest           458.1      435.6             472.9
+   slow    setup                               5.0        5.0               -16.9
+   slow    hold                                169.7      169.7             259.7
+   fast    clock-to-output, latest             320.5      321.0             361.3
+   fast    clock-to-output, earliest           295.9      281.5             288.1
+   fast    setup                               -61.8      -61.8             -61.0
+   fast    hold                                153.0      153.0             190.4
    ======  ==================================  =========  ================  ===============
 
 The models match the layout timed as they were written, to within 1 ps,
 except for the earliest clock-to-output. The models give every output its
-latest path, so their earliest output change comes 23.7 ps late at the slow
-corner and 15.3 ps late at the fast corner. Hold at an SoC register fed by
+latest path, so their earliest output change comes 22.5 ps late at the slow
+corner and 14.4 ps late at the fast corner. Hold at an SoC register fed by
 ``m_axis`` needs that much margin, or flat timing with the netlist and SPEF.
 The sign-off column is later by the ``BUFx2_ASAP7_75t_R`` on the clock pin
 and the 5% derates, which the SoC replaces with its own clock driver and
@@ -431,25 +429,23 @@ derates.
 9 Known misses
 ==============
 
-P11 is not signed off. Its sign-off reads::
+P12, release 1.0, is not signed off. Its sign-off, and the release run on
+the same database, read::
 
    SIGNOFF OPEN skiff_wld (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL skiff_wld (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Setup is met by +6.1 ps at the slow corner (``u_table_ram[0]`` to
-``u_table_ram[1]``) and hold by +0.08 ps at the fast corner (into
-``u_row_ram[0]``), both estimates on the typical-only macro views. Before the
-ECO stage, the same routed layout (run P10, which P11 repeated file for file)
-read SIGNOFF FAIL on one hold path, -1.07 ps at the fast corner from the MBIST
-address register ``u_mbist_tables.test_addr[3]`` to ``u_table_ram[3]`` pin
-``addr_in[3]``. The steps of P11's ``make signoff`` that had finished when
-these notes were written passed. ``signoff run --release`` on P11's database
-fails the ``rtl`` check, which passes in P11's own sign-off on the same
-database, on three flip-flops that synthesis made as unnamed copies of
-``u_prefix_decoder.current_group``. Commit d4cdd83 removes them, and its
-build (run P12) replaces P11 as the release candidate. Table 9 gives the
-open item of P11's own sign-off.
+Every check passes in both, and the one item that fails is the goal of
+table 9, which the sign-off run reads as open and the release run as a
+failure. Setup is met by +17.7 ps at the slow corner, on the ``fabric_rst_n``
+input into its synchronizer, and by +36.6 ps on the symbol loop
+(``u_table_ram[2]`` to ``u_table_ram[1]``); hold by +9.4 ps at the fast
+corner (into ``u_palette_ram``). Paths through a macro are estimates on the
+typical-only macro views. The hold ECO stage found no path under its 5 ps
+margin and changed nothing. The ``rtl`` check proves every register, macro
+input and output of the final netlist against the RTL, in both runs.
 
-.. table:: Table 9. Open item of P11's sign-off
+.. table:: Table 9. Open item of P12's sign-off
 
    =====================================  ======================================================  ==========
    Item                                   Figure                                                  Limit
@@ -457,9 +453,7 @@ open item of P11's own sign-off.
    goal ``bench_copy_pixels_per_cycle``   0.9168 on the workload                                  at least 1
    =====================================  ======================================================  ==========
 
-The ``rtl`` check, which P9 failed, passes in P11's own sign-off.
-
-P11 no longer has two faults of P9. Its copies run decodes
+The earlier builds' faults stay fixed in P12: copies run decodes
 ``copy_large_1024x1025`` (1,049,600 pixels, with copies reaching past pixel
 2^20) without error on the RTL and on both netlists (design review, B1), and
 ``bench_short_copy_cost`` reads 0.9844 with the one-step copy, within its
@@ -467,8 +461,8 @@ goal of 1.
 
 The following misses are known at the hand-off:
 
-* Hold at the fast corner is met by +0.08 ps and setup at the slow corner
-  by +6.1 ps. Flat timing at the SoC can read either a few ps worse than
+* Hold at the fast corner is met by +9.4 ps and setup at the slow corner
+  by +17.7 ps. Flat timing at the SoC can read either a few ps worse than
   the block alone.
 * A cache hit on a green code longer than the 8-bit root takes two table
   reads (design review, C1). Over copies and runs of hits the workload reads
@@ -483,11 +477,12 @@ The following misses are known at the hand-off:
   at 0.9793 pixels a cycle (1.0000 for the same tokens without an entropy
   image), and its worst stretch of short copies takes 1.4795 times the
   specified cycles (``make entropy-rate``, on the RTL).
-* P11 holds 9,758 hold buffers (2,178 on SRAM inputs, 5,730 on scan paths,
-  870 on other endpoints and 980 shared between classes, by ``make
-  hold-buffers``), against 9,267 in P9. The clock plan has not reduced them.
+* P12 holds 9,240 hold buffers (2,341 on SRAM inputs, 5,408 on scan paths,
+  539 on other endpoints and 952 shared between classes, by ``make
+  hold-buffers``), against 9,758 in P11 and 9,267 in P9. The clock plan has
+  not reduced them by design.
 * The timing models put the earliest output change at ``m_axis`` up to
-  23.7 ps late (section 8.2).
+  22.5 ps late (section 8.2).
 * Power, IR drop and the timing of paths through a macro rest on
   typical-only macro views and the specification's macro power estimate.
 * The testbench has no run yet in which ``test_mbist`` rises during a decode

@@ -12,18 +12,18 @@ skiff_wld,bench_pixels_per_cycle,0.6003
 skiff_wld,bench_short_copy_cost,0.9844
 skiff_wld,bench_workload_end_ns,74183
 skiff_wld,bench_workload_start_ns,2802
-skiff_wld,cell_area_um2,11068.1
+skiff_wld,cell_area_um2,11207.4
 skiff_wld,core_area_um2,77951
 skiff_wld,die_area_um2,79195.8
 skiff_wld,die_aspect,1.6
 skiff_wld,excepted_endpoints,734
 skiff_wld,exceptions,23
-skiff_wld,hold_slack_ns,7.9e-05
+skiff_wld,hold_slack_ns,0.009361
 skiff_wld,max_delays_ns,11.25
 skiff_wld,multicycles,7
 skiff_wld,period_ns,1.25
-skiff_wld,power_mw,107.753
-skiff_wld,setup_slack_ns,0.00609
-skiff_wld,synth_cells,78918
-skiff_wld,timed_endpoints,73610
-skiff_wld,wire_length_um,669868
+skiff_wld,power_mw,107.781
+skiff_wld,setup_slack_ns,0.017742
+skiff_wld,synth_cells,80590
+skiff_wld,timed_endpoints,73589
+skiff_wld,wire_length_um,676689

@@ -9,74 +9,69 @@ level, `skiff_wld`, in ASAP7 at 800 MHz, with 20 SRAM macros at the default of
 eight prefix-code groups (`GROUPS` = 8), implemented with
 OpenROAD-flow-scripts through the project's own Tcl hooks.
 
-![Routed layout, run P11](runs/p11_final.png)
+![Routed layout, run P12](runs/p12_final.png)
 
-The picture is run P11's final database, without fill and decap cells, drawn
+The picture is run P12's final database, without fill and decap cells, drawn
 by `make picture`: SRAM columns on the north edge, the decoder in the
 channels and the south band, flip-flops in orange, other cells in blue, macro
 clock pins in red, pins in green.
 
 ## Status
 
-The design is not signed off. Release 1.0 is being built again, from commit
-d4cdd83, by run P12. Its first build, run P11 of commit f93fcb0, passed its
-own sign-off with only the listed copy-rate goal open, but the release run
-(`signoff run --release`) failed the `rtl` check on the same database. The
-cause was three flip-flops that synthesis had made as copies of the prefix
-decoder's `current_group` bits, without the RTL's names. Commit d4cdd83 maps
-every memory to flip-flops before synthesis, so that no such copy is made.
-On its synthesized netlist the `rtl` check proves every register and macro
-input, in the main reading and in the release run's, with no point left to
-random runs (record S2 of runs/runs.rst).
+The design is not signed off. Release 1.0 is commit d4cdd83, built by run
+P12 with one `make signoff SIGNOFF_FLAGS=--record` in a clean clone. Its
+sign-off reads SIGNOFF OPEN: every check passes, and the one open item is the
+listed goal of one pixel a cycle in cache-hit runs on long green codes
+(0.9168). Every step of `make signoff` passes: the MBIST IR-drop run, the
+floorplan check and the clock report on the final database, the scan shift
+and MBIST simulations of the routed netlist, the four-state run, the
+hand-off views and their load test. The release run on the same database passes every
+check but that goal, which a release run counts as a failure, so it reads
+SIGNOFF FAIL.
 
-The figures of the table come from P11, the last run with a whole sign-off,
-and runs/signoff.csv holds them. When this was written, P12 had routed
-its layout with no violation, and the flow's final report read -13.6 ps of
-setup and +6.7 ps of hold with the flow's margins (P11: -44.1 ps and
--4.1 ps); its hold ECO stage was running, and its sign-off had not run. The records are in
-runs/runs.rst.
+The figures of the table come from P12 and runs/signoff.csv holds those that
+sign-off records. The records are in runs/runs.rst (record P12).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS 0.63 V 100 C | +6.1 ps worst in `func` and `mbist`, on the symbol loop from `u_table_ram[0]` to the address of `u_table_ram[1]` (estimate: typical-only SRAM views); +48.6 ps at TT, +68.3 ps at FF | P11 sign-off | met |
-| Hold, 8 ps uncertainty, every mode and corner | +0.08 ps worst (FF, into `u_row_ram[0]`, estimate); -1.07 ps before the ECO stage | P11 sign-off | met |
-| Routing, DRC, LVS, IR drop (3%) | 0 router violations, DRC and LVS pass, 0.93% drop (estimate) | P11 sign-off | met |
-| Netlist register by register against the RTL | P11: passes in the main run (22 of 30,924 compare points rest on 64 random runs of 20,000 cycles), fails in the release run. d4cdd83's synthesized netlist: every point proved in both runs | P11 sign-off and release run; record S2 | open until P12's release run |
-| Pixels bit-exact with libwebp | bench passes on the RTL (12 runs) and on P11's netlists from four starts | P11 sign-off | met |
-| At least 0.5 pixels a cycle over the workload | 0.6003 | P11 sign-off | met |
-| One pixel a cycle inside copies and cache hits | 0.9168 on the workload (long-code hits in `wl_swatches_64x64`), listed after three attempts; short copies 0.9844 of the specified cycles; 0.9793 with an entropy image (`make entropy-rate`, RTL) | P11 sign-off | open (listed) |
-| MBIST March C- within 45,000 cycles | 25,622 cycles; on the routed netlist 25,616 from the test ports and 25,622 over AHB-Lite | P11 sign-off and `make mbist-sim` on P10E's database, the same file | met |
-| Mutants | pass; survivor 110 proved equivalent at the ports (`make formal-m110`) | P11 sign-off; proofs of d656e21 | met |
-| Power on the workload | 107.8 mW (estimate); 107.8 mW and 0.92% IR drop with MBIST group G1 | P11 sign-off and its MBIST IR-drop run | recorded |
-| Each SRAM clock within 20 ps of its loop's registers at SS (finding D1) | worst -12.9 ps (`u_cache_ram`), `u_table_ram[1]` +1.4 ps | P11 clock report | met |
-| Outline 1.6:1, die 77,000 to 79,800 um2 | die 355.968 x 222.480 um, 79,196 um2, 51.8% utilization | P11 | met |
+| Core clock 800 MHz, setup at SS 0.63 V 100 C | +17.7 ps worst in `func` and `mbist`, on the `fabric_rst_n` input into its synchronizer (a port path with a 1.25 ns maximum delay); the symbol loop, `u_table_ram[2]` to the address of `u_table_ram[1]`, +36.6 ps (estimate: typical-only SRAM views); worst +55.0 ps at TT, +74.8 ps at FF | P12 sign-off | met |
+| Hold, 8 ps uncertainty, every mode and corner | +9.4 ps worst (FF, into `u_palette_ram`, estimate); the hold ECO stage found nothing under its 5 ps margin and swapped no cell | P12 sign-off | met |
+| Routing, DRC, LVS, IR drop (3%) | 0 router violations, DRC and LVS pass (the DRC deck on 166 of the die's 828 windows, as sign-off draws them), 1.22% drop (estimate) | P12 sign-off | met |
+| Netlist register by register against the RTL | all 9,427 registers, 2,598 macro inputs and 118 outputs proved, no point left to random runs; also in the release run | P12 sign-off and release run | met |
+| Pixels bit-exact with libwebp | bench passes on the RTL (12 runs) and on P12's netlists from four starts | P12 sign-off | met |
+| At least 0.5 pixels a cycle over the workload | 0.6003 | P12 sign-off | met |
+| One pixel a cycle inside copies and cache hits | 0.9168 on the workload (long-code hits in `wl_swatches_64x64`), listed after three attempts; short copies 0.9844 of the specified cycles; 0.9793 with an entropy image (`make entropy-rate`, RTL) | P12 sign-off | open (listed) |
+| MBIST March C- within 45,000 cycles | 25,622 cycles; on the routed netlist 25,622 (bench count), and the run sequence 25,616 from the test ports and 25,622 over AHB-Lite, clean and with a stuck macro in G1 and in G2 | P12 sign-off and `make mbist-sim` on P12's routed netlist | met |
+| Mutants | pass; survivor 110 proved equivalent at the ports (`make formal-m110`) | P12 sign-off; proofs of d656e21 | met |
+| Power on the workload | 107.8 mW (estimate); 107.9 mW and 1.20% IR drop with MBIST group G1 | P12 sign-off and its MBIST IR-drop run | recorded |
+| Each SRAM clock within 20 ps of its loop's registers at SS (finding D1) | -5.9 ps (`u_subimage_ram[0]`) to +11.9 ps (`u_table_ram[2]`) | P12 clock report | met |
+| Outline 1.6:1, die 77,000 to 79,800 um2 | die 355.968 x 222.480 um, 79,196 um2, 52.0% utilization | P12 | met |
 
 ## Release 1.0
 
-Release 1.0 is to be commit d4cdd83, built by run P12 with one clean `make
-signoff`, followed by `signoff run signoff/skiff_wld.toml --release` on its
-database. It is not signed off.When this was written P12 was in its
-hold ECO stage, and neither its sign-off, its steps nor the release run had
-started, so none of them has a verdict here.
+Release 1.0 is commit d4cdd83. It is not signed off. Run P12 built it with
+one `make signoff SIGNOFF_FLAGS=--record` in a clean clone, and
+`signoff run signoff/skiff_wld.toml -D variant=eco --release` then ran on
+the same final database, in its own output folder, in 93 minutes at four
+jobs. It reads:
 
-The first build, P11 of f93fcb0, is not a release. Its own sign-off read
-SIGNOFF OPEN with only the listed copy-rate goal, and its release run failed
-`rtl`:
+    PASS  rtl          6 of 6 items passed, 3417 s
+    PASS  gatesim      24 of 24 items passed, 3655 s
+    PASS  mutants      2 of 2 items passed, 5430 s
+    PASS  drc          3 of 3 items passed, 5576 s
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail bench_copy_pixels_per_cycle: 0.9168 (at least 1) [open: ...]
+    PASS  record       30 of 30 items passed, 0 s
+    SIGNOFF FAIL skiff_wld (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
-    PASS  gatesim      24 of 24 items passed, 4768 s
-    FAIL  rtl          4 of 6 items passed, 5841 s
-            note: 3 registers of the final netlist have no partner: _144707_, _144708_, _144709_
-
-That release run had passed every other check it finished, and it was
-stopped with the session that ran it while `drc` and `mutants` were still
-running, so it printed no verdict. P11's own sign-off had proved 9,450 of
-9,472 registers and left 22 compare points to random runs. The release run
-read the RTL a second time, optimised, and reported 78 registers that
-differ, every one behind the three unnamed flip-flops. Those are copies of
-`u_prefix_decoder.current_group[2:0]` (each has the same D input as one of
-its bits) that Yosys's `memory_dff` made as the address register of the
-`descriptors` array's read port. Commit d4cdd83 is the fix, and it changes
-nothing but synthesis (record S2).
+Every check passes, `rtl` among them, and `record` finds P12's recorded
+figures again. The one failing item is the goal that the sign-off run
+reads as open: the release run counts a listed goal as a failure. It stays
+listed in signoff/pending with its figure and cause. The first build of the
+release, P11 of commit f93fcb0, failed `rtl` in its release run on three
+flip-flops that synthesis had made as unnamed copies of the prefix
+decoder's `current_group`; d4cdd83 maps every memory to flip-flops before
+synthesis, so that no such copy is made (record S2).
 
 Closed in release 1.0, each with its test or run in the design review:
 - throughput of short copies (finding S1): length and distance carry their
@@ -89,45 +84,50 @@ Closed in release 1.0, each with its test or run in the design review:
   initial values in the netlist (D6), the loop-latency assertions, the
   mutant survivor 91 and the MBIST fault run of mutant 26 among the twelve
   bench runs.
-- the hold miss of the routed layout (by the ECO stage), the pin order and
-  pin table, the MBIST sequence on the routed netlist from both paths, and
-  the hand-off views with their load test, all shown on P11's database so
-  far.
+- the netlist against the RTL: every register, macro input and output
+  proved, in the sign-off run and in the release run.
+- hold on the routed layout without a swap, the pin order and pin table,
+  the MBIST sequence on the routed netlist from both paths, with a stuck
+  macro in each of two groups reported with its number, and the hand-off
+  views with their load test, all on P12's database.
 - mutant 110, shown equivalent at the ports by `make formal-m110`, whose
-  assumptions on the engine's neighbours are now proved as well (commit
+  assumptions on the engine's neighbours are proved as well (commit
   d656e21, after d4cdd83, which adds proofs only).
 
 The hand-off views are built by `make handoff` into `build/handoff/` from
 the final database: the GDS, the LEF abstract (free M7 tracks open, supply
 pins on M9), Liberty and SPEF for the slow and fast corners, the netlist and
-the SDC of each mode. The pin table is `doc/skiff_wld_pins.csv`, and the
+the SDC of each mode. For release 1.0 they were built from P12's final
+database, and the load test passed on them. The pin table is
+`doc/skiff_wld_pins.csv`, exported from P12's final database, and the
 integration notes (doc/integration.rst) give the pin order, the MBIST
 sequence with its cycle counts, power, IR drop, clock insertion delays and
-every known miss. Both, and the figures of the load test, come from P11 (and
-P10E, the same database) until P12's steps have run.
+every known miss, from P12.
 
 Open in release 1.0:
-- P12's sign-off, steps and release run (see above).
 - runs of cache hits on green codes longer than the 8-bit root take two table
   reads a pixel (review finding C1), so `bench_copy_pixels_per_cycle` reads
-  0.9168. Three designs that read every green code once reach 1.0000 in the
-  bench, but miss the symbol loop at placement by 196 to 481 ps (runs T3, T4
-  and T6), so the frozen decoder stays and the goal is listed.
+  0.9168, and the release run fails on it. Three designs that read every
+  green code once reach 1.0000 in the bench, but miss the symbol loop at
+  placement by 196 to 481 ps (runs T3, T4 and T6), so the frozen decoder
+  stays and the goal is listed.
 - copies and cache-hit runs in an image with an entropy image:
   `make entropy-rate` decodes a four-group file at 0.9793 pixels a cycle
   (1.0000 for the same tokens without the entropy image), and its worst
   stretch of short copies takes 1.4795 times the specified cycles, about
   10 front-end cycles a copy. The target fails, as a listed miss.
-- the margins are thin: setup +6.1 ps on the symbol loop in P11, and hold
-  +0.08 ps after the ECO stage, whose remaining paths under its 5 ps margin
-  had no cell it may swap.
-- hold buffers: 9,758 in P11 (2,178 on SRAM inputs, 5,730 on scan paths);
-  not reduced by design, though P12's flow inserted fewer (record P12).
+- margins: setup +17.7 ps on the `fabric_rst_n` input path and +36.6 ps on
+  the symbol loop, hold +9.4 ps at the fast corner; flat timing at the SoC
+  can read hold a few ps worse than the block alone.
+- hold buffers: 9,240 in P12 (2,341 on SRAM inputs, 5,408 on scan paths),
+  against 9,758 in P11; not reduced by design.
+- the static IR drop rose to 1.22% from P11's 0.93% at the same power, and
+  the cause was not analysed (still within 3%).
 - the proofs of mutant 110 start from all registers at zero with the reset
   free, so a power-up state before the reset is not covered.
-- `make flow-eco` (timing repair and a full reroute) has not run to the end:
-  its one run, on P10's routed database, was stopped in detailed routing
-  (record E1).
+- `make flow-eco` (timing repair and a full reroute): its second run, on
+  P12's routed database as its own variant (record E2), routed with no
+  violation; its sign-off was running when this was written.
 
 Figures marked as estimates rest on the typical-only views of the SRAM
 macros: timing through the macros, power and IR drop.
@@ -168,18 +168,19 @@ lock,design,bench,coverage,mutants`, the flow through detailed placement
 (with scan chains) followed by the floorplan check, and `signoff run --early`
 on the placed database. It takes about 20 minutes on 8 cores.
 
-`make signoff` builds the design from a clean checkout to GDS (P11 took
-3.5 hours to the GDS on 8 threads, 33 GB at its peak in detailed routing),
-runs the hold ECO stage (`make flow-eco-hold`, 33 minutes in P11: threshold
-swaps on paths that miss hold at the fast corner, no rerouting), and on its
+`make signoff` builds the design from a clean checkout to GDS (P12 took
+4 hours 23 minutes to the GDS on 8 threads, 33 GB at its peak in detailed
+routing), runs the hold ECO stage (`make flow-eco-hold`, 37 minutes in P12:
+threshold swaps on paths that miss hold at the fast corner, no rerouting),
+and on its
 result runs the whole sign-off, the IR-drop
 run with MBIST group G1, the floorplan check on the final database, the clock
 report, the scan shift and MBIST simulations of the routed netlist, the
 four-state run, the hand-off views and their load test, and lists each step's verdict in
 `build/signoff/steps.txt`. `make signoff-steps` runs the steps alone on a
 finished layout (`FLOW_VARIANT=eco` for the result of an ECO stage). `make
-flow-eco` is a heavier ECO stage, timing repair followed by a full reroute,
-which has not yet run to the end on a routed database. `make handoff` writes the GDS, LEF abstract,
+flow-eco` is a heavier ECO stage, timing repair followed by a full reroute
+(2 hours 30 minutes on P12's routed database, record E2). `make handoff` writes the GDS, LEF abstract,
 Liberty and SPEF for the slow and fast corners, netlist and SDC into
 `build/handoff/`, and `make handoff-load-test` reads the abstract and the
 timing models into an empty top and times the stream ports at both corners.
