@@ -11,7 +11,7 @@ include flow/handoff.mk
 include scripts/netlist_sim/netlist_sim.mk
 
 .PHONY: ci cases test-model bench mutants early signoff signoff-steps clean picture four-state clock-report \
-        signoff-run signoff-ir-mbist check-final formal-m110 entropy-rate
+        signoff-run signoff-ir-mbist check-final formal-m110 entropy-rate mbist-races
 
 # ------------------------------------------------------------------------------
 # Model and test cases
@@ -73,6 +73,28 @@ entropy-rate:
 	           if (rate < 1.0 || cost > 1.0) { \
 	             printf "entropy-rate: FAIL, %s pixels a cycle (at least 1.0), copy cost %s (at most 1.0)\n", rate, cost; exit 1 } \
 	           printf "entropy-rate: PASS, %s pixels a cycle, copy cost %s\n", rate, cost }' $(RATE_WORK)/run.log
+
+# ------------------------------------------------------------------------------
+# MBIST races and the cache after a run (not a sign-off bench run)
+# ------------------------------------------------------------------------------
+
+RACES_WORK  = build/mbist_races
+RACES_JOBS ?= 2
+
+# The bench's Verilator options and the C++ at -O0, as for entropy-rate
+mbist-races:
+	mkdir -p $(RACES_WORK)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -j $(RACES_JOBS) --build-jobs $(RACES_JOBS) \
+	  --top-module skiff_wld_tb -I$(CURDIR) -Itb -Irtl -Mdir $(RACES_WORK)/obj \
+	  models/fakeram_256x128.v models/fakeram7_2048x39.v models/fakeram7_256x32.v \
+	  models/sram_model.v scripts/netlist_sim/icg_cells.v $(RATE_RTL) tb/skiff_wld_tb.sv \
+	  > $(RACES_WORK)/build.log 2>&1 || { tail -20 $(RACES_WORK)/build.log; exit 1; }
+	set -o pipefail; $(RACES_WORK)/obj/Vskiff_wld_tb +verilator+seed+1 +test=mbist_races \
+	  +period_ns=1.25 | tee $(RACES_WORK)/run.log | grep -E '^(RACE|BENCH|ERROR|stopping)'
+	grep -q '^BENCH PASS' $(RACES_WORK)/run.log
 
 # ------------------------------------------------------------------------------
 # Proofs of mutant 110 (about 36 minutes, two solver processes at most)

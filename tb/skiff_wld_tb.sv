@@ -1771,6 +1771,513 @@ module skiff_wld_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // MBIST races
+  // ---------------------------------------------------------------------------
+
+  localparam int MBIST_OPERATIONS    = MBIST_G0_CYCLES + MBIST_G1_CYCLES + MBIST_G2_CYCLES;
+  localparam int CACHE_ENTRIES       = 2048;
+  localparam int SEEN_CORE_CYCLES    = 4;
+  localparam int EVENT_FABRIC_CYCLES = 5;
+  localparam int RUN_SLACK_CYCLES    = 16;
+  localparam int RACE_OFFSETS        = 13;
+  localparam int RACE_STATUS_READS   = 16;
+  localparam int RACE_QUIET_CYCLES   = 3000;
+  localparam int HELD_LEAD_CYCLES    = 8;
+  localparam int HELD_LAG_CYCLES     = 12;
+  localparam int START_ATTEMPTS      = 2000;
+
+  localparam int OUTCOME_REFUSED      = 0;
+  localparam int OUTCOME_RUN_FIRST    = 1;
+  localparam int OUTCOME_DECODE_FIRST = 2;
+
+  // Pin results and input beats seen since watch_race
+  bit          race_watch = 0;
+  int          done_rises = 0;
+  bit          done_fell  = 0;
+  bit          input_seen = 0;
+  logic [63:0] done_rise_cycle;
+  logic [63:0] done_fall_cycle;
+  logic [63:0] first_input_cycle;
+  logic [63:0] last_input_cycle;
+  logic        done_q = 1'b0;
+  int          pin_high_cycles = 0;
+
+  longint pin_run_cycles = 0;
+  int     pin_answers [2][RACE_OFFSETS];
+  int     held_outcomes [HELD_LEAD_CYCLES + HELD_LAG_CYCLES + 1];
+
+  // When the pin rises the last run's result is unmasked at once, so a rise
+  // within the settle time is not the end of a run.
+  always @(posedge core_clk) begin
+    pin_high_cycles = test_mbist ? pin_high_cycles + 1 : 0;
+    if (race_watch) begin
+      if (test_mbist_done === 1'b1 && done_q !== 1'b1 &&
+          pin_high_cycles > MBIST_SETTLE_CYCLES) begin
+        done_rises++;
+        done_rise_cycle = core_cycles;
+      end
+      if (test_mbist_done !== 1'b1 && done_q === 1'b1 && test_mbist) begin
+        done_fell       = 1;
+        done_fall_cycle = core_cycles;
+      end
+      if (s_axis_tvalid && s_axis_tready) begin
+        if (!input_seen)
+          first_input_cycle = core_cycles;
+        input_seen       = 1;
+        last_input_cycle = core_cycles;
+      end
+    end
+    done_q = test_mbist_done;
+  end
+
+  function automatic void watch_race();
+    done_rises = 0;
+    done_fell  = 0;
+    input_seen = 0;
+    race_watch = 1;
+  endfunction
+
+  // The pin passes the core's sync_2ff and then reaches the fabric side as
+  // an event does, so this is the latest the fabric side can see its run.
+  function automatic real seen_ns();
+    return real'(SEEN_CORE_CYCLES) * core_period + real'(EVENT_FABRIC_CYCLES) * fabric_period;
+  endfunction
+
+  function automatic longint later_of(input logic [63:0] first, input logic [63:0] second);
+    return longint'(first > second ? first : second);
+  endfunction
+
+  task automatic raise_pin();
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    test_mbist = 1'b1;
+  endtask
+
+  task automatic lower_pin();
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    test_mbist = 1'b0;
+    wait_core(MBIST_GATE_CYCLES + 4);
+  endtask
+
+  task automatic wait_run_end(input longint limit, input string what);
+    longint waited = 0;
+
+    while (done_rises == 0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (done_rises == 0)
+      fail($sformatf("%s: no test_mbist_done in %0d cycles", what, limit));
+  endtask
+
+  // Result of a good run, with its event taken and cleared
+  task automatic check_run_result(input string what);
+    wait_fabric(2 * EVENT_FABRIC_CYCLES);
+    if (test_mbist_fail !== 1'b0 || test_mbist_macro !== 5'd0)
+      fail($sformatf("%s: test_mbist_fail %b, test_mbist_macro %0d", what, test_mbist_fail,
+                     test_mbist_macro));
+    expect_register(ADDR_STATUS, 32'h1f302, 32'h100, {what, ": STATUS after the run"});
+    expect_register(ADDR_IRQ_STATUS, IRQ_MBIST_DONE, IRQ_MBIST_DONE,
+                    {what, ": IRQ_STATUS after the run"});
+    ahb_write(ADDR_IRQ_STATUS, IRQ_MBIST_DONE);
+  endtask
+
+  // A second run would clear test_mbist_done as it starts and raise a
+  // second event. The window covers a cache clear, which could delay it.
+  task automatic quiet_window(input string what, output int events);
+    logic irq_q;
+
+    events = 1;
+    irq_q  = irq;
+    repeat (RACE_QUIET_CYCLES) begin
+      @(posedge core_clk);
+      if (irq && !irq_q)
+        events++;
+      irq_q = irq;
+    end
+    if (done_rises != 1 || (done_fell && done_fall_cycle > done_rise_cycle))
+      fail($sformatf("%s: a second run (%0d ends, a start after the first end)", what,
+                     done_rises));
+    if (events != 1)
+      fail($sformatf("%s: %0d MBIST_DONE events", what, events));
+    expect_register(ADDR_STATUS, 32'h1f303, 32'h100, {what, ": STATUS after the quiet window"});
+    expect_register(ADDR_IRQ_STATUS, '1, 32'h0, {what, ": IRQ_STATUS after the quiet window"});
+  endtask
+
+  // What the documents fix about a command that meets the pin: OKAY when it
+  // was answered before the pin rose, ERROR once the run must have been seen.
+  task automatic check_answer(input string what, input int resp, input real pin_ns,
+                              input real write_ns, input real answer_ns);
+    if (resp != RESP_OKAY && resp != RESP_ERROR)
+      fail($sformatf("%s: answered %s", what, response_name(resp)));
+    else if (answer_ns <= pin_ns && resp != RESP_OKAY)
+      fail($sformatf("%s: ERROR for a write answered %0.3f ns before the pin rose", what,
+                     pin_ns - answer_ns));
+    else if (write_ns >= pin_ns + seen_ns() && resp != RESP_ERROR)
+      fail($sformatf("%s: OKAY for a write %0.3f ns after the pin rose", what,
+                     write_ns - pin_ns));
+  endtask
+
+  // Pin-started run from idle, the length the other runs are held to
+  task automatic reference_run();
+    logic [63:0] rise_cycle;
+
+    clear_interrupts();
+    ahb_write(ADDR_IRQ_ENABLE, IRQ_MBIST_DONE);
+    watch_race();
+    raise_pin();
+    rise_cycle = core_cycles;
+    wait_run_end(MBIST_CYCLE_LIMIT + 1000, "reference run");
+    pin_run_cycles = longint'(done_rise_cycle - rise_cycle);
+    check_mbist_length(pin_run_cycles, "reference run");
+    check_run_result("reference run");
+    $display("RACE reference: pin-started run of %0d cycles from the pin to test_mbist_done",
+             pin_run_cycles);
+    lower_pin();
+  endtask
+
+  // The output is held so that the pin certainly rises inside the decode
+  task automatic pin_during_decode();
+    string       what = "pin during a decode";
+    logic [31:0] status;
+    logic [63:0] rise_cycle;
+    real         rise_ns;
+    real         read_ns;
+    real         visible_ns = -1.0;
+    longint      decode_end;
+    longint      run_cycles;
+    int          waited = 0;
+    int          events;
+
+    clear_interrupts();
+    watch_race();
+    open_case(MEDIUM_CASE);
+    u_sink.hold = 1;
+    ahb_write(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR | IRQ_MBIST_DONE);
+    write_start();
+    while (!m_axis_tvalid && waited < 40000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!m_axis_tvalid)
+      fail({what, ": no output to hold"});
+
+    raise_pin();
+    rise_cycle = core_cycles;
+    rise_ns    = $realtime;
+
+    // BUSY throughout, MBIST_BUSY once the fabric side has seen the pin
+    repeat (RACE_STATUS_READS) begin
+      read_ns = $realtime;
+      ahb_read(ADDR_STATUS, status);
+      if (status[0] !== 1'b1)
+        fail($sformatf("%s: STATUS %08h with the decode held", what, status));
+      if (status[1] === 1'b1 && visible_ns < 0.0)
+        visible_ns = read_ns - rise_ns;
+      if (read_ns >= rise_ns + seen_ns() && status[1] !== 1'b1)
+        fail($sformatf("%s: MBIST_BUSY 0 in a read %0.3f ns after the pin rose", what,
+                       read_ns - rise_ns));
+    end
+    if (done_fell)
+      fail($sformatf("%s: the run started %0d cycles after the pin, with the decode held", what,
+                     done_fall_cycle - rise_cycle));
+
+    u_sink.hold = 0;
+    wait_case_end(MEDIUM_CASE, 1, case_limit());
+    u_source.stop();
+    decode_end = later_of(u_sink.last_cycle, last_input_cycle);
+    check_case_end(MEDIUM_CASE, 0, 1);
+    close_case();
+    report_case(MEDIUM_CASE);
+    expect_register(ADDR_STATUS, 32'h3, 32'h2, {what, ": STATUS after the decode"});
+
+    wait_run_end(MBIST_CYCLE_LIMIT + 1000, what);
+    run_cycles = longint'(done_rise_cycle) - decode_end;
+    if (run_cycles < longint'(MBIST_OPERATIONS))
+      fail($sformatf("%s: test_mbist_done only %0d cycles after the decode's end", what,
+                     run_cycles));
+    if (run_cycles > pin_run_cycles + RUN_SLACK_CYCLES)
+      fail($sformatf("%s: run ended %0d cycles after the decode, %0d from idle", what, run_cycles,
+                     pin_run_cycles));
+    if (done_fell && longint'(done_fall_cycle) < decode_end)
+      fail($sformatf("%s: the run started %0d cycles before the decode's end", what,
+                     decode_end - longint'(done_fall_cycle)));
+    check_run_result(what);
+    quiet_window(what, events);
+    $display("RACE a: decode bit-exact, MBIST_BUSY first read as 1 %0.3f ns after the pin",
+             visible_ns);
+    $display("RACE a: run ended %0d cycles after the decode (%0d from idle), %0d MBIST_DONE event",
+             run_cycles, pin_run_cycles, events);
+    lower_pin();
+  endtask
+
+  // The write's address phase is driven offset fabric cycles after the pin
+  // rises, or before it with write_first.
+  task automatic pin_and_write(input bit write_first, input int offset);
+    string       what;
+    logic [31:0] rdata;
+    logic [63:0] first_cycle;
+    longint      run_cycles;
+    real         pin_ns;
+    real         write_ns;
+    real         answer_ns;
+    int          resp;
+    int          events;
+
+    what = $sformatf("%s by %0d", write_first ? "write first" : "pin first", offset);
+    clear_interrupts();
+    ahb_write(ADDR_IRQ_ENABLE, IRQ_MBIST_DONE);
+    watch_race();
+
+    @(posedge fabric_clk);
+    #(DRIVE_DELAY);
+    first_cycle = core_cycles;
+    fork
+      begin
+        if (!write_first && offset > 0) begin
+          repeat (offset) @(posedge fabric_clk);
+          #(DRIVE_DELAY);
+        end
+        write_ns = $realtime;
+        u_ahb.access(1'b1, ADDR_CTRL, 3'd2, CTRL_MBIST_START, 1'b1, rdata, resp);
+        answer_ns = $realtime;
+      end
+      begin
+        if (write_first && offset > 0) begin
+          repeat (offset) @(posedge fabric_clk);
+          #(DRIVE_DELAY);
+        end
+        pin_ns = $realtime;
+        test_mbist = 1'b1;
+      end
+    join
+    check_answer(what, resp, pin_ns, write_ns, answer_ns);
+    pin_answers[write_first][offset] = resp;
+
+    wait_run_end(MBIST_CYCLE_LIMIT + 1000, what);
+    run_cycles = longint'(done_rise_cycle - first_cycle);
+    check_mbist_length(run_cycles, what);
+    check_run_result(what);
+    quiet_window(what, events);
+    $display("RACE b %s: MBIST_START answered %s, %0d run, %0d MBIST_DONE event, %0d cycles",
+             what, response_name(resp), done_rises, events, run_cycles);
+    lower_pin();
+  endtask
+
+  function automatic string answer_list(input bit write_first);
+    string list = "";
+
+    for (int offset = 0; offset < RACE_OFFSETS; offset++)
+      list = {list, pin_answers[write_first][offset] == RESP_OKAY ? "O" : "E"};
+    return list;
+  endfunction
+
+  function automatic string outcome_list();
+    string list = "";
+
+    foreach (held_outcomes[i])
+      list = {list, held_outcomes[i] == OUTCOME_REFUSED ? "E" :
+                    held_outcomes[i] == OUTCOME_RUN_FIRST ? "R" : "D"};
+    return list;
+  endfunction
+
+  // The pin rises offset core cycles after START's address phase is driven
+  task automatic start_before_pin(input int offset);
+    string       what;
+    logic [31:0] rdata;
+    longint      limit;
+    longint      decode_end;
+    longint      gap;
+    real         pin_ns;
+    real         write_ns;
+    real         answer_ns;
+    int          resp;
+    int          outcome;
+    int          events;
+    longint      waited = 0;
+
+    what = $sformatf("START then pin by %0d", offset);
+    clear_interrupts();
+    ahb_write(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR | IRQ_MBIST_DONE);
+    watch_race();
+    open_case(TINY_CASE);
+
+    @(posedge fabric_clk);
+    #(DRIVE_DELAY);
+    fork
+      begin
+        repeat (HELD_LEAD_CYCLES / 2) @(posedge fabric_clk);
+        #(DRIVE_DELAY);
+        write_ns = $realtime;
+        u_ahb.access(1'b1, ADDR_CTRL, 3'd2, CTRL_START, 1'b1, rdata, resp);
+        answer_ns = $realtime;
+        if (resp == RESP_OKAY)
+          mark_start();
+      end
+      begin
+        #(core_period * real'(HELD_LEAD_CYCLES + offset));
+        pin_ns = $realtime;
+        test_mbist = 1'b1;
+      end
+    join
+    check_answer(what, resp, pin_ns, write_ns, answer_ns);
+
+    limit = longint'(MBIST_CYCLE_LIMIT + CACHE_CLEAR_CYCLES) + case_limit();
+    while (!(done_rises > 0 && (resp != RESP_OKAY || (u_sink.closed && u_source.done))) &&
+           waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: run ended %0d, image closed %0b, input read %0b after %0d cycles", what,
+                     done_rises, u_sink.closed, u_source.done, limit));
+    u_source.stop();
+
+    if (resp != RESP_OKAY) begin
+      outcome = OUTCOME_REFUSED;
+      check_run_result(what);
+      quiet_window(what, events);
+      if (u_source.accepted != 0)
+        fail($sformatf("%s: %0d beats taken after a refused START", what, u_source.accepted));
+      close_case();
+      $display("RACE c %s: START answered ERROR, %0d run, %0d MBIST_DONE event", what,
+               done_rises, events);
+      held_outcomes[offset + HELD_LEAD_CYCLES] = outcome;
+      lower_pin();
+      return;
+    end
+
+    // the decode either went first or waited for the run and the cache clear
+    decode_end = later_of(u_sink.last_cycle, last_input_cycle);
+    if (input_seen && first_input_cycle < done_rise_cycle) begin
+      outcome = OUTCOME_DECODE_FIRST;
+      gap     = longint'(done_rise_cycle) - decode_end;
+      if (gap < longint'(MBIST_OPERATIONS))
+        fail($sformatf("%s: test_mbist_done only %0d cycles after the decode's end", what,
+                       gap));
+    end else begin
+      outcome = OUTCOME_RUN_FIRST;
+      gap     = longint'(first_input_cycle - done_rise_cycle);
+      if (gap < longint'(CACHE_ENTRIES - MBIST_HOLD_CYCLES))
+        fail($sformatf("%s: first beat %0d cycles after test_mbist_done, inside the cache clear",
+                       what, gap));
+    end
+
+    wait_not_busy(what);
+    check_run_result(what);
+    check_case_end(TINY_CASE, 0, 1);
+    quiet_window(what, events);
+    close_case();
+    report_case(TINY_CASE);
+    $display("RACE c %s: START answered OKAY, %s first, %0d cycles between, %0d run, %0d event",
+             what, outcome == OUTCOME_RUN_FIRST ? "run" : "decode", gap, done_rises, events);
+    held_outcomes[offset + HELD_LEAD_CYCLES] = outcome;
+    lower_pin();
+  endtask
+
+  // The cache holds March C- data after a run. The first images after it
+  // hit entries they never wrote, which must read as empty.
+  task automatic cache_after_run();
+    string       what = "cache after a pin-started run";
+    logic [31:0] rdata;
+    logic [63:0] done_cycle;
+    logic [63:0] call_cycle;
+    longint      gap;
+    int          attempts = 0;
+    int          resp = RESP_ERROR;
+
+    run_case("cache_bits11");
+    run_case(TAG_WRITE);
+
+    clear_interrupts();
+    ahb_write(ADDR_IRQ_ENABLE, IRQ_MBIST_DONE);
+    watch_race();
+    raise_pin();
+    wait_run_end(MBIST_CYCLE_LIMIT + 1000, what);
+    check_run_result(what);
+    lower_pin();
+    done_cycle = done_rise_cycle;
+    run_case(TAG_READ);
+    gap = longint'(first_input_cycle - done_cycle);
+    if (gap < longint'(CACHE_ENTRIES - MBIST_HOLD_CYCLES))
+      fail($sformatf("%s: first beat %0d cycles after test_mbist_done, inside the cache clear",
+                     what, gap));
+    run_case("cache_unwritten");
+    run_case("cache_only_zero");
+    $display("RACE d: %s, first beat of %s %0d cycles after test_mbist_done", what, TAG_READ,
+             gap);
+
+    // START repeated from just before the run's end until it is taken
+    what = "cache after an early START";
+    clear_interrupts();
+    ahb_write(ADDR_IRQ_ENABLE, 32'h0);
+    ahb_write(ADDR_CTRL, CTRL_MBIST_START);
+    open_case("cache_unwritten");
+    watch_race();
+    wait_core(MBIST_OPERATIONS - 200);
+    while (resp != RESP_OKAY && attempts < START_ATTEMPTS) begin
+      call_cycle = core_cycles;
+      ahb_access(1'b1, ADDR_CTRL, CTRL_START, 3'd2, rdata, resp);
+      attempts++;
+      if (resp != RESP_OKAY && resp != RESP_ERROR)
+        fail($sformatf("%s: START answered %s", what, response_name(resp)));
+    end
+    if (resp != RESP_OKAY) begin
+      fail($sformatf("%s: START refused %0d times", what, attempts));
+      close_case();
+      return;
+    end
+    mark_start();
+    expect_register(ADDR_STATUS, 32'h1, 32'h1, {what, ": STATUS.BUSY after START"});
+
+    // MBIST_DONE is set within five fabric cycles of the run's end
+    wait_case_end("cache_unwritten", 0, case_limit() + CACHE_CLEAR_CYCLES);
+    u_source.stop();
+    gap = longint'(first_input_cycle - call_cycle);
+    if (gap < longint'(CACHE_ENTRIES - 2 * EVENT_FABRIC_CYCLES))
+      fail($sformatf("%s: first beat taken %0d cycles after START, inside the cache clear", what,
+                     gap));
+    expect_register(ADDR_IRQ_STATUS, IRQ_MBIST_DONE, IRQ_MBIST_DONE,
+                    {what, ": IRQ_STATUS.MBIST_DONE"});
+    check_case_end("cache_unwritten", 0, 0);
+    close_case();
+    report_case("cache_unwritten");
+    $display("RACE d: %s, taken at attempt %0d, first beat %0d cycles after it", what, attempts,
+             gap);
+  endtask
+
+  task automatic test_mbist_races();
+    int run_first = 0;
+
+    watchdog_cycles = 2500000;
+    power_on();
+    wait_core(CACHE_CLEAR_CYCLES);
+
+    reference_run();
+    pin_during_decode();
+
+    for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+      pin_and_write(1'b0, offset);
+      pin_and_write(1'b1, offset);
+    end
+    $display("RACE b: answers by offset 0 to %0d, pin first %s, write first %s (O OKAY, E ERROR)",
+             RACE_OFFSETS - 1, answer_list(1'b0), answer_list(1'b1));
+
+    for (int offset = -HELD_LEAD_CYCLES; offset <= HELD_LAG_CYCLES; offset++)
+      start_before_pin(offset);
+    foreach (held_outcomes[i])
+      if (held_outcomes[i] == OUTCOME_RUN_FIRST)
+        run_first++;
+    if (run_first == 0)
+      fail("no START was accepted and then held behind the pin's run");
+    $display("RACE c: outcomes by offset %0d to %0d, %s (E refused, R run first, D decode first)",
+             -HELD_LEAD_CYCLES, HELD_LAG_CYCLES, outcome_list());
+
+    cache_after_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -1809,6 +2316,7 @@ module skiff_wld_tb;
       "registers":   test_registers();
       "mbist":       test_memory_bist();
       "mbist_fault": test_mbist_fault();
+      "mbist_races": test_mbist_races();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
