@@ -591,6 +591,30 @@ through routing. Section 8 gives the reviews of the loop changes.
        runs, in place of the extra run.
      - Testbench
      - ``+test=mbist_fault +mbist_stuck=u_window_ram[5]``
+   * - MB1
+     - Closed by a run after release 1.0. The races of the Skiff-WLD
+       Interface, section 8, with ``test_mbist`` (rising during a decode,
+       with MBIST_START at 0 to 12 ``fabric_clk`` cycles before or after the
+       pin, and with START around the pin), and a decode right after a run,
+       behave as the interface gives: one run and one MBIST_DONE event in
+       every trial, and the first input beat no earlier than the cache clear
+       allows. March C- ends on a write of 0, which is tag 0 and reads as
+       empty, so matching pixels alone would not show the clear. The first
+       beat's timing is what covers it.
+     - Testbench only (RTL unchanged)
+     - ``make mbist-races`` (``+test=mbist_races`` on the RTL, not one of the
+       twelve bench runs), 3 minutes; seen to fail with a longer clear and
+       with no synchronizer delay allowed
+   * - MB2
+     - Open. The specification says the test outputs change only when a run
+       starts or ends and are ANDed with ``test_mbist``. When the pin is
+       lowered after a run and raised again during a decode, that reading
+       shows the previous run's result until the new run starts, and the RTL
+       shows 0 from the moment the pin rises. The interface's rule (0 at once
+       when the pin falls) fits either. The documents should settle it; the
+       RTL is released and unchanged.
+     - None
+     - Seen in a debug print of ``+test=mbist_races``, case a; not checked
 
 8 Reviews of the loop changes
 =============================

@@ -234,8 +234,10 @@ In both runs the worst VDD point is the ``core_clk`` clock buffer
 the ``core_clk`` clock buffer ``clkbuf_3_5_0_core_clk_regs`` at (281.0,
 64.3) um. VSS leaves the SoC the smaller share, 10.4 mV at the slow corner's
 supply on the workload. The drop is larger than P11's (0.93% on VSS) at the
-same power; the worst points are clock buffers in both runs, and the cause of
-the difference was not analysed.
+same power. The worst points of both runs lie in the same column of clock
+buffers at x = 281 um, and the cells around them (x = 270 to 292 um, y = 40 to
+180 um) draw 1.14 mW in P11 and 1.15 mW in P12, so the cause of the difference
+was not found.
 
 7 Memory BIST run sequence
 ==========================
@@ -485,6 +487,12 @@ The following misses are known at the hand-off:
   22.5 ps late (section 8.2).
 * Power, IR drop and the timing of paths through a macro rest on
   typical-only macro views and the specification's macro power estimate.
-* The testbench has no run yet in which ``test_mbist`` rises during a decode
-  or together with an MBIST_START write, and none with a cache lookup right
-  after an MBIST run (Skiff-WLD Specification, section 12.2).
+* The races in which ``test_mbist`` rises during a decode or together with an
+  MBIST_START write, and a cache lookup right after an MBIST run, are run
+  only on the RTL (``make mbist-races``), outside the sign-off bench, so no
+  netlist simulation covers them.
+* When ``test_mbist`` is lowered after a run and raised again during a
+  decode, the test outputs read 0 until the new run starts. The
+  specification's rule that they change only when a run starts or ends
+  would keep the previous result, so a tester should not read the outputs
+  before ``test_mbist_done`` of the new run.

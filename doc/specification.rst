@@ -1211,8 +1211,9 @@ its runs, which ``design.json`` names with their plusargs.
        reported macro number is tested
 
 The races of the Skiff-WLD Interface, section 8, in which ``test_mbist`` rises
-during a decode or together with MBIST_START have no run yet, and neither has
-a cache lookup right after an MBIST run.
+during a decode or together with MBIST_START, and a cache lookup right after an
+MBIST run, are covered by ``+test=mbist_races``, which runs outside the twelve
+bench runs (``make mbist-races``).
 
 Sign-off runs the same bench on the synthesized and final netlists from random
 and all-ones starts, and checks coverage and mutants. The project's own scripts

@@ -121,10 +121,20 @@ Open in release 1.0:
   can read hold a few ps worse than the block alone.
 - hold buffers: 9,240 in P12 (2,341 on SRAM inputs, 5,408 on scan paths),
   against 9,758 in P11; not reduced by design.
-- the static IR drop rose to 1.22% from P11's 0.93% at the same power, and
-  the cause was not analysed (still within 3%).
+- the static IR drop rose to 1.22% from P11's 0.93% at the same power
+  (still within 3%). The worst points are the same column of `core_clk`
+  clock buffers at x = 281 um in both runs, and the cells from x = 270 to
+  292 um and y = 40 to 180 um draw the same power (1.14 and 1.15 mW), so
+  the cause was not found.
 - the proofs of mutant 110 start from all registers at zero with the reset
   free, so a power-up state before the reset is not covered.
+- when `test_mbist` is lowered after a run and raised again during a
+  decode, the test outputs read 0 until the new run starts, where the
+  specification's rule would keep the previous result (design review,
+  MB2). The documents should settle it.
+- the MBIST races of the interface and a cache lookup right after a run
+  pass on the RTL (`make mbist-races`, added after release 1.0, design
+  review MB1), outside the sign-off bench, so no netlist run covers them.
 - `make flow-eco` (timing repair and a full reroute): its second run, on
   P12's routed database as its own variant (record E2), routed with no
   violation; its sign-off was running when this was written.
@@ -180,7 +190,8 @@ four-state run, the hand-off views and their load test, and lists each step's ve
 `build/signoff/steps.txt`. `make signoff-steps` runs the steps alone on a
 finished layout (`FLOW_VARIANT=eco` for the result of an ECO stage). `make
 flow-eco` is a heavier ECO stage, timing repair followed by a full reroute
-(2 hours 30 minutes on P12's routed database, record E2). `make handoff` writes the GDS, LEF abstract,
+(2 hours 23 minutes on P12's routed database, 35 GB at its peak, record
+E2). `make handoff` writes the GDS, LEF abstract,
 Liberty and SPEF for the slow and fast corners, netlist and SDC into
 `build/handoff/`, and `make handoff-load-test` reads the abstract and the
 timing models into an empty top and times the stream ports at both corners.
@@ -189,7 +200,8 @@ MBIST sequence of the integration notes from the test ports and over AHB-Lite.
 `make outline` derives the outline from a synthesis report, `make pin-table`
 exports the pin table and `make hold-buffers` lists the hold buffers by the
 class of their endpoint. `make formal-m110` runs the proofs of the `assemble_valid`
-reset mutant (`formal/m110/`). `make entropy-rate` measures copies and
+reset mutant (`formal/m110/`). `make mbist-races` runs the MBIST races of the interface and a
+decode right after a run on the RTL (3 minutes). `make entropy-rate` measures copies and
 cache-hit runs in an image with an entropy image on the RTL, and fails below
 one pixel a cycle. Other targets: `make cases`, `make bench`,
 `make synth`, `make place`, `make flow-eco`, `make picture`.
