@@ -135,9 +135,12 @@ Open in release 1.0:
 - the MBIST races of the interface and a cache lookup right after a run
   pass on the RTL (`make mbist-races`, added after release 1.0, design
   review MB1), outside the sign-off bench, so no netlist run covers them.
-- `make flow-eco` (timing repair and a full reroute): its second run, on
-  P12's routed database as its own variant (record E2), routed with no
-  violation; its sign-off was running when this was written.
+- `make flow-eco` (timing repair, then a full reroute) ran to the end once,
+  on P12's routed database as its own variant (record E2). It routed with no
+  violation, but its sign-off reads SIGNOFF FAIL on setup, -4.8 ps on the
+  symbol loop (+36.6 ps before), because the stage repairs before the
+  reroute and nothing times the new wires. It is not used for the release,
+  and it needs a repair after the reroute before it can close a layout.
 
 Figures marked as estimates rest on the typical-only views of the SRAM
 macros: timing through the macros, power and IR drop.
@@ -190,8 +193,8 @@ four-state run, the hand-off views and their load test, and lists each step's ve
 `build/signoff/steps.txt`. `make signoff-steps` runs the steps alone on a
 finished layout (`FLOW_VARIANT=eco` for the result of an ECO stage). `make
 flow-eco` is a heavier ECO stage, timing repair followed by a full reroute
-(2 hours 23 minutes on P12's routed database, 35 GB at its peak, record
-E2). `make handoff` writes the GDS, LEF abstract,
+(2 hours 23 minutes on P12's routed database, 35 GB at its peak; its
+result fails setup by 4.8 ps on the symbol loop, record E2). `make handoff` writes the GDS, LEF abstract,
 Liberty and SPEF for the slow and fast corners, netlist and SDC into
 `build/handoff/`, and `make handoff-load-test` reads the abstract and the
 timing models into an empty top and times the stream ports at both corners.
