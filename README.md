@@ -179,7 +179,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's tests against libwebp, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through detailed placement
 (with scan chains) followed by the floorplan check, and `signoff run --early`
-on the placed database. It takes about 20 minutes on 8 cores.
+on the placed database. It takes about 50 minutes on 8 cores (51 minutes in a clean clone of
+fa79843).
 
 `make signoff` builds the design from a clean checkout to GDS (P12 took
 4 hours 23 minutes to the GDS on 8 threads, 33 GB at its peak in detailed
