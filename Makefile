@@ -53,16 +53,19 @@ RATE_SOURCES = models/fakeram_256x128.v models/fakeram7_2048x39.v models/fakeram
                models/sram_model.v scripts/netlist_sim/icg_cells.v $(RATE_RTL) \
                tb/skiff_wld_tb.sv tb/copy_rate_probe.sv
 
-# The bench's Verilator options, with the stall probe bound into the testbench.
-# The C++ is built at -O0, because at -O1 the testbench's main process alone
-# takes half an hour to compile, and the run takes seconds either way.
+# The bench's Verilator options. The C++ is built at -O0, because at -O1 the
+# testbench's main process alone takes half an hour to compile, and the runs
+# take seconds to minutes either way.
+BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL \
+                  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+                  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+                  --top-module skiff_wld_tb -I$(CURDIR) -Itb -Irtl
+
+# The stall probe is bound into the testbench
 entropy-rate:
 	mkdir -p $(RATE_WORK)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL \
-	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
-	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -j $(RATE_JOBS) --build-jobs $(RATE_JOBS) \
-	  --top-module skiff_wld_tb -I$(CURDIR) -Itb -Irtl -Mdir $(RATE_WORK)/obj \
+	$(BENCH_VERILATOR) -j $(RATE_JOBS) --build-jobs $(RATE_JOBS) -Mdir $(RATE_WORK)/obj \
 	  $(RATE_SOURCES) > $(RATE_WORK)/build.log 2>&1 || { tail -20 $(RATE_WORK)/build.log; exit 1; }
 	set -o pipefail; $(RATE_WORK)/obj/Vskiff_wld_tb +verilator+seed+1 +test=copy_rate \
 	  +period_ns=1.25 | tee $(RATE_WORK)/run.log | grep -E '^(FIGURE|PROBE|BENCH|ERROR)'
@@ -81,16 +84,10 @@ entropy-rate:
 RACES_WORK  = build/mbist_races
 RACES_JOBS ?= 2
 
-# The bench's Verilator options and the C++ at -O0, as for entropy-rate
 mbist-races:
 	mkdir -p $(RACES_WORK)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL \
-	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
-	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -j $(RACES_JOBS) --build-jobs $(RACES_JOBS) \
-	  --top-module skiff_wld_tb -I$(CURDIR) -Itb -Irtl -Mdir $(RACES_WORK)/obj \
-	  models/fakeram_256x128.v models/fakeram7_2048x39.v models/fakeram7_256x32.v \
-	  models/sram_model.v scripts/netlist_sim/icg_cells.v $(RATE_RTL) tb/skiff_wld_tb.sv \
+	$(BENCH_VERILATOR) -j $(RACES_JOBS) --build-jobs $(RACES_JOBS) -Mdir $(RACES_WORK)/obj \
+	  $(filter-out tb/copy_rate_probe.sv,$(RATE_SOURCES)) \
 	  > $(RACES_WORK)/build.log 2>&1 || { tail -20 $(RACES_WORK)/build.log; exit 1; }
 	set -o pipefail; $(RACES_WORK)/obj/Vskiff_wld_tb +verilator+seed+1 +test=mbist_races \
 	  +period_ns=1.25 | tee $(RACES_WORK)/run.log | grep -E '^(RACE|BENCH|ERROR|stopping)'
