@@ -2,7 +2,9 @@
 // group_tracker.sv : entropy group of each pixel, read ahead
 // =============================================================================
 
-module group_tracker (
+module group_tracker #(
+  parameter int DEPTH = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -19,7 +21,7 @@ module group_tracker (
   input  logic         restart,
   input  logic [12:0]  skip,
   output logic [3:0]   head_group,
-  output logic [2:0]   count,
+  output logic [3:0]   count,
   output logic         complete,
 
   // group words from sub-image macro 3
@@ -28,6 +30,8 @@ module group_tracker (
   input  logic         group_valid,
   input  logic [127:0] group_data
 );
+
+  localparam int PUSH_MAX = 3;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -39,8 +43,8 @@ module group_tracker (
 
   state_t state;
 
-  logic [3:0][3:0] fifo;
-  logic [2:0]      fifo_count;
+  logic [DEPTH-1:0][3:0] fifo;
+  logic [3:0]      fifo_count;
   logic [11:0]     block_mask;
   logic [11:0]     width_m1;
   logic [12:0]     produce_x;
@@ -63,49 +67,127 @@ module group_tracker (
   logic            outstanding;
   logic            restart_pending;
   logic [12:0]     restart_skip;
-  logic            push;
   logic            hit;
-  logic [3:0]      push_group;
-  logic            row_end;
+  logic            next_in_word;
+  logic [3:0]      group_here;
+  logic [3:0]      group_next;
+  logic [3:0]      room;
+  logic [1:0]      push_count;
+  logic            push;
   logic            block_row_end;
-  logic            block_end;
 
   assign block_mask = (12'd1 << block_bits) - 12'd1;
   assign width_m1 = width - 12'd1;
 
   // a queue about to be flushed reads as empty
-  assign count = (restart || restart_pending) ? 3'd0 : fifo_count;
+  assign count = (restart || restart_pending) ? 4'd0 : fifo_count;
   assign complete = (produce_y == height) && (state == RUN) && !restart && !restart_pending;
   assign head_group = fifo[0];
 
-  // Row and block boundaries come from count-down registers, so each test is
-  // a zero detect.
-  assign hit = buffer_valid && (buffer_word == block[11:5]);
-  assign push_group = buffer[4*block[4:0] +: 4];
-  assign push = (state == RUN) && !restart_pending && (produce_y != height) && hit && (fifo_count < 3'd4);
-  assign row_end = (row_left == 12'd0);
   assign block_row_end = (rows_left == 12'd0);
-  assign block_end = (column_left == 12'd0);
+
+  // ---------------------------------------------------------------------------
+  // Groups pushed this cycle
+  // ---------------------------------------------------------------------------
+
+  // Blocks are at least 4 pixels wide, so the next three pixels of a row lie
+  // in at most two blocks. Both must be in the buffered word.
+  assign hit = buffer_valid && (buffer_word == block[11:5]);
+  assign next_in_word = (block[4:0] != 5'h1F);
+  assign group_here = buffer[4*block[4:0] +: 4];
+  assign group_next = buffer[4*(block[4:0] + 5'd1) +: 4];
+  assign room = 4'(DEPTH) - fifo_count + 4'(pop);
+
+  always_comb begin
+    push_count = 2'(PUSH_MAX);
+    if (row_left < 12'(PUSH_MAX - 1)) begin
+      push_count = 2'(row_left) + 2'd1;
+    end
+    if (!next_in_word && (column_left < 12'(PUSH_MAX - 1)) && (column_left[1:0] + 2'd1 < push_count)) begin
+      push_count = column_left[1:0] + 2'd1;
+    end
+    if (room < 4'(push_count)) begin
+      push_count = room[1:0];
+    end
+  end
+
+  assign push = (state == RUN) && !restart && !restart_pending && (produce_y != height) && hit &&
+                (push_count != 2'd0);
+
+  // ---------------------------------------------------------------------------
+  // Target of a restart
+  // ---------------------------------------------------------------------------
+
+  // The pixel after a copy is found directly when it lies in the head's row
+  // or the next one. Anything further away steps a row a cycle.
+  logic [12:0] wrap_x;
+  logic        target_near;
+  logic        target_direct;
+  logic [11:0] target_x;
+  logic [14:0] target_y;
+  logic [11:0] target_row;
+  logic [11:0] target_row_next;
+  logic [11:0] target_rows_left;
+  logic        restart_drop;
+
+  assign wrap_x = skip - {1'b0, head_left} - 13'd1;
+  assign target_near = (skip <= {1'b0, head_left});
+  assign target_direct = target_near || (wrap_x <= {1'b0, width_m1});
+
+  always_comb begin
+    target_x = head_x + skip[11:0];
+    target_y = head_y;
+    target_row = head_row;
+    target_row_next = head_row_next;
+    target_rows_left = head_rows_left;
+    if (!target_near) begin
+      target_x = wrap_x[11:0];
+      target_y = head_y + 15'd1;
+      if (head_rows_left == 12'd0) begin
+        target_row = head_row_next;
+        target_row_next = head_row_next + 12'(row_blocks);
+        target_rows_left = block_mask;
+      end else begin
+        target_rows_left = head_rows_left - 12'd1;
+      end
+    end
+  end
+
+  // A copy shorter than the queue drops its groups, and the producer carries on
+  assign restart_drop = target_direct && (skip < {9'd0, fifo_count});
 
   // ---------------------------------------------------------------------------
   // Group queue
   // ---------------------------------------------------------------------------
 
+  logic [DEPTH-1:0][3:0] fifo_shifted;
+  logic [3:0]            fifo_base;
+
+  assign fifo_shifted = pop ? (fifo >> 4) : fifo;
+  assign fifo_base = fifo_count - 4'(pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fifo_count <= 3'd0;
+      fifo_count <= 4'd0;
     end else if (stop || start || (restart_pending && state == RUN)) begin
-      fifo_count <= 3'd0;
+      fifo_count <= 4'd0;
+    end else if (restart) begin
+      if (restart_drop) begin
+        fifo <= fifo >> (4 * skip[2:0]);
+        fifo_count <= fifo_count - 4'(skip[2:0]);
+      end else begin
+        fifo_count <= 4'd0;
+      end
     end else begin
-      if (pop) begin
-        for (int i = 0; i < 3; i++) begin
-          fifo[i] <= fifo[i+1];
+      fifo <= fifo_shifted;
+      if (push) begin
+        for (int k = 0; k < PUSH_MAX; k++) begin
+          if (2'(k) < push_count) begin
+            fifo[fifo_base + 4'(k)] <= (12'(k) > column_left) ? group_next : group_here;
+          end
         end
       end
-      if (push) begin
-        fifo[fifo_count - 3'(pop)] <= push_group;
-      end
-      fifo_count <= fifo_count + 3'(push) - 3'(pop);
+      fifo_count <= fifo_base + (push ? 4'(push_count) : 4'd0);
     end
   end
 
@@ -121,6 +203,13 @@ module group_tracker (
       head_row_next <= 12'(row_blocks);
       head_left <= width_m1;
       head_rows_left <= block_mask;
+    end else if (restart && target_direct) begin
+      head_x <= target_x;
+      head_y <= target_y;
+      head_row <= target_row;
+      head_row_next <= target_row_next;
+      head_left <= width_m1 - target_x;
+      head_rows_left <= target_rows_left;
     end else if (state == LOCATE) begin
       head_x <= produce_x[11:0];
       head_y <= produce_y;
@@ -168,11 +257,6 @@ module group_tracker (
         buffer_valid <= (state == FETCH);
       end
 
-      if (restart) begin
-        restart_pending <= 1'b1;
-        restart_skip <= skip;
-      end
-
       if (stop) begin
         state <= IDLE;
         restart_pending <= 1'b0;
@@ -188,6 +272,24 @@ module group_tracker (
         row_left <= width_m1;
         column_left <= block_mask;
         rows_left <= block_mask;
+      end else if (restart) begin
+        // A fetch in flight finishes first, then the hit test sees the new block
+        if (state == FETCH && group_valid) begin
+          state <= RUN;
+        end
+        if (!target_direct) begin
+          restart_pending <= 1'b1;
+          restart_skip <= skip;
+        end else if (!restart_drop) begin
+          produce_x <= {1'b0, target_x};
+          produce_y <= target_y;
+          produce_row <= target_row;
+          produce_row_next <= target_row_next;
+          rows_left <= target_rows_left;
+          block <= target_row + (target_x >> block_bits);
+          row_left <= width_m1 - target_x;
+          column_left <= block_mask - (target_x & block_mask);
+        end
       end else begin
         case (state)
           RUN: begin
@@ -200,7 +302,7 @@ module group_tracker (
               rows_left <= head_rows_left;
               state <= SEEK;
             end else if (push) begin
-              if (row_end) begin
+              if (row_left == 12'(push_count) - 12'd1) begin
                 produce_x <= 13'd0;
                 produce_y <= produce_y + 15'd1;
                 row_left <= width_m1;
@@ -215,13 +317,13 @@ module group_tracker (
                   rows_left <= rows_left - 12'd1;
                 end
               end else begin
-                produce_x <= produce_x + 13'd1;
-                row_left <= row_left - 12'd1;
-                if (block_end) begin
-                  block <= block + 12'd1;
-                  column_left <= block_mask;
+                produce_x <= produce_x + 13'(push_count);
+                row_left <= row_left - 12'(push_count);
+                if (column_left >= 12'(push_count)) begin
+                  column_left <= column_left - 12'(push_count);
                 end else begin
-                  column_left <= column_left - 12'd1;
+                  block <= block + 12'd1;
+                  column_left <= block_mask + column_left + 12'd1 - 12'(push_count);
                 end
               end
             end else if ((produce_y != height) && !hit && !outstanding) begin
@@ -267,6 +369,15 @@ module group_tracker (
           default: state <= IDLE;
         endcase
       end
+    end
+  end
+
+  // Restarts come only after a copy, which waits for the queue
+  always_ff @(posedge clk) begin
+    if (rst_n && !stop && !start) begin
+      assert (!(restart && pop));
+      assert (!restart || state == RUN || state == FETCH);
+      assert (!(restart && restart_pending));
     end
   end
 

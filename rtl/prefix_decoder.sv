@@ -166,7 +166,7 @@ module prefix_decoder #(
   logic [12:0] restart_skip;
   logic       group_pop;
   logic [3:0] head_group;
-  logic [2:0] group_count;
+  logic [3:0] group_count;
   logic       group_complete;
   logic       tracker_start;
 
@@ -274,7 +274,7 @@ module prefix_decoder #(
   // A read needs its index (at most 32 bits past the window start, after an
   // 18-bit extra field) and then its own code length (at most 15) in hand.
   assign bits_ok = (window_bits >= 8'd33) | ended;
-  assign groups_ok = ~use_groups | (group_count >= 3'd3) | group_complete;
+  assign groups_ok = ~use_groups | (group_count >= 4'd3) | group_complete;
   assign step_needs_groups = (step != DIST) & (step != LEN_EXTRA);
   assign exec_ok = space_ok & bits_ok & (groups_ok | ~step_needs_groups);
   assign work = (entry_valid & ~entry_link) | ((trivial_step | extra_step) & exec_ok);
