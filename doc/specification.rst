@@ -486,10 +486,9 @@ of each token as built, which section 10 uses.
                                 cannot skip its extra bits (below), and 1 more
                                 for a distance code of one symbol after such a
                                 length symbol
-   copy with an entropy image   about 10 (length symbol, length extra bits,
-                                then the distance extra bits wait about 8
-                                cycles for the group queue to refill after its
-                                restart, section 8.4)
+   copy with an entropy image   4 (length symbol, length extra-bit step,
+                                distance symbol, distance extra-bit step), 5
+                                when the group queue refills (section 6.2)
    second-level read            1 more
    ===========================  ==================================================
 
@@ -508,11 +507,24 @@ starts the read at its total's address, and that read is dropped, so the zero
 test reaches registers only. A symbol takes a step for its extra bits instead
 in three cases:
 
-* The image has an entropy image. Its group queue restarts after every copy in
-  any case.
+* The image has an entropy image. The group queue moves past the copy during
+  the length's step.
 * The total is over 15, as for long copies and far distances with long codes.
 * At the start of the entry's cycle, the window holds fewer bits than the
   longest total of the symbol's code plus 15, and the input has not ended.
+
+In an image with an entropy image, the group tracker keeps the groups of the
+next eight pixels in a queue. It pushes up to three groups a cycle from the
+entropy-image word that it holds, and reads the next word from
+``u_subimage_ram[3]`` on a miss, which takes 2 cycles. A step that needs the
+group of the next pixel waits until the queue holds three groups or every
+group of the image is queued. The length's extra-bit step moves the queue past
+the copy. A copy shorter than the queue's content drops as many groups and the
+producer carries on. Otherwise the producer is moved to the pixel after the
+copy in the same cycle when that pixel lies in the current row or the next,
+and a row a cycle further on, and the queue is refilled. A copy then costs 4
+cycles, or 5 when the queue is refilled from the held word, so a run of copies
+of three or more pixels keeps the back end busy.
 
 The bit reader inserts a 64-bit beat only while its register holds fewer than
 64 bits. At the full input rate the window then holds at least 33 bits at the
@@ -838,23 +850,16 @@ The requirement of one pixel a cycle inside copies is read as one pixel a
 cycle in the back end for every pixel of a copy, and one symbol a cycle in the
 front end for its length and distance symbols (table 7). Back-to-back
 one-pixel copies therefore reach 0.5 pixels a cycle. Copies and runs of cache
-hits reach one pixel a cycle by that reading except in six cases, which are
+hits reach one pixel a cycle by that reading except in five cases, which are
 open misses of the requirements:
 
-* In an image with an entropy image the group queue restarts after every
-  copy, and the distance extra-bit step waits until it holds three groups
-  again, about 8 cycles after the restart when the entropy-image word is
-  already held. A copy there costs about 10 front-end cycles (table 7). On
-  the four-group file of the testbench's ``copy_rate`` run, a stretch of 11
-  short copies (62 pixels) takes 108 cycles against the 73 of table 7
-  (1.4795).
-* The group tracker holds one entropy-image word and fetches the next on a
-  miss, so a run of cache hits loses 2 to 3 cycles at each new word. A run
-  of hits 2,048 pixels wide with 4-pixel blocks reads about 0.977 pixels a
-  cycle by a cycle count of the tracker's logic, and 0.994 with 16-pixel
-  blocks. The ``copy_rate`` run reads 0.9793 pixels a cycle over the copies
-  and hits of its four-group file, against 1.0000 for the same tokens
-  without an entropy image, and ``make entropy-rate`` fails on it.
+* In an image with an entropy image a copy keeps its two extra-bit steps and
+  costs 4 front-end cycles, or 5 when the group queue is refilled (table 7).
+  Back-to-back copies of one and two pixels there reach 0.25 and 0.5 pixels a
+  cycle, against 0.5 and 0.67 without an entropy image. Longer copies and runs
+  of cache hits keep the back end busy. The ``copy_rate`` run reads 1.0000
+  pixels a cycle over the copies and hits of its four-group file and a worst
+  stretch cost of 0.9845, the same as for its tokens without an entropy image.
 * A length or distance symbol with a total over 15, or whose window is short
   of its code's longest total and 15 bits, takes a step for its extra bits
   (section 6.2).
