@@ -606,15 +606,19 @@ through routing. Section 8 gives the reviews of the loop changes.
        twelve bench runs), 3 minutes; seen to fail with a longer clear and
        with no synchronizer delay allowed
    * - MB2
-     - Open. The specification says the test outputs change only when a run
-       starts or ends and are ANDed with ``test_mbist``. When the pin is
-       lowered after a run and raised again during a decode, that reading
-       shows the previous run's result until the new run starts, and the RTL
-       shows 0 from the moment the pin rises. The interface's rule (0 at once
-       when the pin falls) fits either. The documents should settle it; the
-       RTL is released and unchanged.
-     - None
-     - Seen in a debug print of ``+test=mbist_races``, case a; not checked
+     - Closed by documentation. The specification said the test outputs
+       change only when a run starts or ends and are ANDed with
+       ``test_mbist``. When the pin is lowered after a run and raised again
+       during a decode, that reading shows the previous run's result until
+       the new run starts, and the RTL shows 0 from the moment the pin rises,
+       since the registers are cleared while the synchronized pin is low. The
+       RTL's behaviour is kept, because a result shown after a new rise would
+       read as that run's. The specification (section 11) and the interface
+       now give it.
+     - Specification, section 11; interface, test ports
+     - ``+test=mbist_races`` (``make mbist-races``), case a, checks that
+       ``test_mbist_done`` reads 0 while the run waits for the decode; seen
+       to fail once with the previous result expected
 
 8 Reviews of the loop changes
 =============================

@@ -256,7 +256,8 @@ overlap a decode. From the tester, in the ``mbist`` mode:
    is high. They are timed against ``core_clk`` with a four-cycle multicycle
    path.
 5. Set ``test_mbist`` to 0. The outputs are gated by the pin and return to 0
-   at once.
+   at once. After the next rise they read 0 until that run has ended, even
+   when the run waits for a decode.
 
 From software, over AHB-Lite:
 
@@ -491,8 +492,3 @@ The following misses are known at the hand-off:
   MBIST_START write, and a cache lookup right after an MBIST run, are run
   only on the RTL (``make mbist-races``), outside the sign-off bench, so no
   netlist simulation covers them.
-* When ``test_mbist`` is lowered after a run and raised again during a
-  decode, the test outputs read 0 until the new run starts. The
-  specification's rule that they change only when a run starts or ends
-  would keep the previous result, so a tester should not read the outputs
-  before ``test_mbist_done`` of the new run.

@@ -65,11 +65,13 @@ driven by a ``BUFx2_ASAP7_75t_R``.
 In ``shift`` every port has the 4.0 ns budget against the 10 ns shift clocks.
 Scan chains 0 to 14 shift on ``core_clk`` and chain 15 on ``fabric_clk``. The
 static inputs are held by case analysis in each mode, and ``test_mbist`` also
-enters a ``sync_2ff``. The memory-test outputs change only at the start and end
-of a run and hold each value for at least four ``core_clk`` cycles, so in
+enters a ``sync_2ff``. While ``test_mbist`` is high, the memory-test outputs
+change only at the start and end of a run and hold each value for at least four ``core_clk`` cycles, so in
 ``mbist`` they are timed with a four-cycle multicycle path. ``test_so`` is 0
 unless ``test_mode`` is 1. The memory-test outputs are ANDed with
-``test_mbist`` at the port, so they are 0 whenever ``test_mbist`` is 0.
+``test_mbist`` at the port, so they are 0 whenever ``test_mbist`` is 0, and
+after a rise of ``test_mbist`` they read 0 until the run that it starts has
+ended.
 
 The reset ports reach ``s_axis_tready``, ``m_axis_tvalid``, ``hreadyout`` and
 ``hresp`` through one gate each, which forces the handshake while the reset is

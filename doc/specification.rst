@@ -1093,11 +1093,14 @@ The pin enters a ``sync_2ff``, and its last-seen flip-flop resets low, so a pin
 held high through a core reset starts a run after release. A run always covers
 all three groups. At its end ``STATUS.MBIST_DONE`` is set with the fail flag and
 the number of the lowest-numbered failing macro (0 when none fails), and the
-test outputs show the same result while ``test_mbist`` is high. The test
-outputs are cleared when a run starts, change only when a run starts or ends,
-and hold each value for at least four cycles, because the sequencer accepts no
-new start for four cycles after a run. They are ANDed with ``test_mbist`` at the
-port, so they read 0 at once when the pin is low. Decoding is blocked during a
+test outputs show the same result while ``test_mbist`` is high. The
+registers behind the test outputs are cleared when a run starts and while the
+synchronized pin is low, so after the pin rises again they read 0 until the run
+that the rise starts has ended. They are ANDed with ``test_mbist`` at the
+port, so they read 0 at once when the pin is low. At the port they therefore
+change only with the pin or at the start or end of a run, and hold each value
+for at least four cycles, because the sequencer accepts no new start for four
+cycles after a run. Decoding is blocked during a
 run, a START that reaches the core during a run waits for it, a request that
 meets a run is served by that run, and the cache is cleared after it
 (section 6.5). The macros' contents are lost.

@@ -1806,8 +1806,8 @@ module skiff_wld_tb;
   int     pin_answers [2][RACE_OFFSETS];
   int     held_outcomes [HELD_LEAD_CYCLES + HELD_LAG_CYCLES + 1];
 
-  // When the pin rises the last run's result is unmasked at once, so a rise
-  // within the settle time is not the end of a run.
+  // The test outputs are cleared while the pin is low, but a rise within the
+  // settle time is still not counted as the end of a run.
   always @(posedge core_clk) begin
     pin_high_cycles = test_mbist ? pin_high_cycles + 1 : 0;
     if (race_watch) begin
@@ -1982,6 +1982,11 @@ module skiff_wld_tb;
     if (done_fell)
       fail($sformatf("%s: the run started %0d cycles after the pin, with the decode held", what,
                      done_fall_cycle - rise_cycle));
+
+    // the previous run's result is not shown again while this run waits
+    if (test_mbist_done !== 1'b0)
+      fail($sformatf("%s: test_mbist_done %b while the run waits for the decode", what,
+                     test_mbist_done));
 
     u_sink.hold = 0;
     wait_case_end(MEDIUM_CASE, 1, case_limit());
