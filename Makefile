@@ -72,10 +72,13 @@ entropy-rate:
 	grep -q '^BENCH PASS' $(RATE_WORK)/run.log
 	awk '$$1 == "FIGURE" && $$2 == "entropy_copy_pixels_per_cycle" { rate = $$3; seen++ } \
 	     $$1 == "FIGURE" && $$2 == "entropy_copy_cost" { cost = $$3; seen++ } \
-	     END { if (seen != 2) { print "entropy-rate: FAIL, figures missing"; exit 1 } \
-	           if (rate < 1.0 || cost > 1.0) { \
-	             printf "entropy-rate: FAIL, %s pixels a cycle (at least 1.0), copy cost %s (at most 1.0)\n", rate, cost; exit 1 } \
-	           printf "entropy-rate: PASS, %s pixels a cycle, copy cost %s\n", rate, cost }' $(RATE_WORK)/run.log
+	     $$1 == "FIGURE" && $$2 == "entropy_short_copy_cost" { short = $$3; seen++ } \
+	     END { if (seen != 3) { print "entropy-rate: FAIL, figures missing"; exit 1 } \
+	           if (rate < 1.0 || cost > 1.0 || short > 1.0) { \
+	             printf "entropy-rate: FAIL, %s pixels a cycle (at least 1.0), copy cost %s, short copy cost %s (at most 1.0)\n", \
+	                    rate, cost, short; exit 1 } \
+	           printf "entropy-rate: PASS, %s pixels a cycle, copy cost %s, short copy cost %s\n", rate, cost, short }' \
+	  $(RATE_WORK)/run.log
 
 # ------------------------------------------------------------------------------
 # MBIST races and the cache after a run (not a sign-off bench run)

@@ -882,6 +882,61 @@ def rate_cases():
         runs=True, costs=costs)
 
 
+# The stretches of copy_short_d1 to copy_short_mixed, in the geometry and codes of
+# groups_copy_rate. Hits on the palette fill the first 8192 pixels, so every
+# distance reaches decoded pixels. Each distance, then all four in turn, gets a
+# stretch of 64 one-pixel copies, 48 two-pixel copies and 32 pairs of one and two.
+def rate_short_copy_tokens(rng):
+    taken = set()
+    palette = []
+    while len(palette) < RATE_COLORS:
+        argb = int(rng.integers(0, 1 << 32, dtype=np.uint64))
+        index = webp_model.cache_hash(argb, RATE_CACHE_BITS)
+        if index not in taken:
+            taken.add(index)
+            palette.append(argb)
+
+    def color():
+        return palette[int(rng.integers(RATE_COLORS))]
+
+    tokens = [("literal", argb) for argb in palette]
+    position = len(tokens)
+    while position < 8192:
+        tokens.append(("cache", webp_model.cache_hash(color(), RATE_CACHE_BITS)))
+        position += 1
+
+    costs = []
+    for distances in ([1], [11], [12], [8192], [1, 11, 12, 8192]):
+        for lengths in ([1] * 64, [2] * 48, [1, 2] * 32):
+            tokens.append(("literal", color()))
+            position += 1
+            if position % 2:
+                tokens.append(("literal", color()))
+                position += 1
+
+            first = position
+            for count, length in enumerate(lengths):
+                distance = distances[count % len(distances)]
+                tokens.append(("copy", length, writer.distance_code_for(distance, RATE_WIDTH)))
+                position += length
+            costs.append((first, position - 1, len(lengths)))
+
+    height = -(-position // RATE_WIDTH)
+    tokens += [("cache", webp_model.cache_hash(color(), RATE_CACHE_BITS))
+               for _ in range(RATE_WIDTH * height - position)]
+    return tokens, height, costs
+
+
+def rate_short_copy_cases():
+    tokens, height, costs = rate_short_copy_tokens(np.random.default_rng(101))
+    add("groups_short_copies", "directed",
+        "four code groups in 4x4 blocks, one- and two-pixel copies back to back at "
+        "distances 1, 11, 12 and 8192", encode(None, RATE_WIDTH, height, [], ImageOptions(
+            cache_bits=RATE_CACHE_BITS, tokens=tokens, entropy_bits=RATE_BITS,
+            groups=lambda x, y: (x + 2 * y) % 4, code=CodeOptions(limit=8))),
+        costs=costs)
+
+
 # =============================================================================
 # Cache hits on long codes
 # =============================================================================
@@ -1446,6 +1501,7 @@ def main():
     large_image_cases()
     group_cases()
     rate_cases()
+    rate_short_copy_cases()
     code_cases()
     pool_cases()
     limit_cases()

@@ -959,6 +959,8 @@ module skiff_wld_tb;
         "groups_copy_rate"};
       "copy rate flat": cases = '{
         "groups_copy_rate_flat"};
+      "short copies entropy": cases = '{
+        "groups_short_copies"};
       "codes": cases = '{
         "groups_2", "groups_8", "groups_unused", "groups_mixed_blocks", "code_simple_narrow",
         "code_simple_wide", "code_all_single", "code_normal_plain", "code_normal_runs",
@@ -1045,8 +1047,9 @@ module skiff_wld_tb;
     run_group("large");
   endtask
 
-  // The same tokens without and with an entropy image. The figures are judged
-  // by make entropy-rate, not here, so the run passes on correct pixels.
+  // The same tokens without and with an entropy image, then short copies with
+  // one. The figures are judged by make entropy-rate, not here, so the run
+  // passes on correct pixels.
   task automatic test_copy_rate();
     watchdog_cycles = 1000000;
     power_on();
@@ -1054,6 +1057,16 @@ module skiff_wld_tb;
 
     measure_copy_rate("copy rate flat", "flat");
     measure_copy_rate("copy rate", "entropy");
+
+    // one- and two-pixel copies at distances 1 to 8192
+    worst_cost     = 0.0;
+    cost_stretches = 0;
+    measure_group("short copies entropy");
+    if (cost_stretches == 0)
+      fail("no stretch of short copies measured with an entropy image");
+    else
+      $display("FIGURE entropy_short_copy_cost %0.4f", worst_cost);
+    wait_core(2);
   endtask
 
   task automatic measure_copy_rate(input string group, input string figure);

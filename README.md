@@ -205,7 +205,8 @@ MBIST sequence of the integration notes from the test ports and over AHB-Lite.
 exports the pin table and `make hold-buffers` lists the hold buffers by the
 class of their endpoint. `make formal-m110` runs the proofs of the `assemble_valid`
 reset mutant (`formal/m110/`). `make mbist-races` runs the MBIST races of the interface and a
-decode right after a run on the RTL (3 minutes). `make entropy-rate` measures copies and
-cache-hit runs in an image with an entropy image on the RTL, and fails below
-one pixel a cycle. Other targets: `make cases`, `make bench`,
-`make synth`, `make place`, `make flow-eco`, `make picture`.
+decode right after a run on the RTL (3 minutes). `make entropy-rate` measures copies,
+cache-hit runs and back-to-back one- and two-pixel copies in images with an entropy
+image on the RTL, and fails below one pixel a cycle or above the specified cycles.
+Other targets: `make cases`, `make bench`, `make synth`, `make place`,
+`make flow-eco`, `make picture`.
