@@ -473,13 +473,13 @@ The following misses are known at the hand-off:
   three designs that read every green code once missed the symbol loop at
   placement (runs T3, T4 and T6). The sustained rate of 0.6003 pixels a cycle
   meets its goal of 0.5.
-* In an image with an entropy image a copy costs about 10 front-end cycles,
-  because the group queue restarts after every copy, and a run of cache hits
-  loses 2 to 3 cycles at each new entropy-image word (Skiff-WLD
-  Specification, section 8.4). On a four-group test file copies and hits run
-  at 0.9793 pixels a cycle (1.0000 for the same tokens without an entropy
-  image), and its worst stretch of short copies takes 1.4795 times the
-  specified cycles (``make entropy-rate``, on the RTL).
+* In an image with an entropy image a copy costs 4 front-end cycles, or 5
+  when the group queue is refilled (Skiff-WLD Specification, table 7 and
+  section 8.4). Copies of three pixels or more and runs of cache hits keep
+  one pixel a cycle: a four-group test file reads 1.0000 pixels a cycle and
+  a worst stretch cost of 0.9845, as without an entropy image. Back-to-back
+  one- and two-pixel copies there take 1.9531 times the specified cycles
+  (``make entropy-rate``, on the RTL of commit a57b800, which fails on it).
 * P12 holds 9,240 hold buffers (2,341 on SRAM inputs, 5,408 on scan paths,
   539 on other endpoints and 952 shared between classes, by ``make
   hold-buffers``), against 9,758 in P11 and 9,267 in P9. The clock plan has

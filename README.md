@@ -40,7 +40,7 @@ sign-off records. The records are in runs/runs.rst (record P12).
 | Netlist register by register against the RTL | all 9,427 registers, 2,598 macro inputs and 118 outputs proved, no point left to random runs; also in the release run | P12 sign-off and release run | met |
 | Pixels bit-exact with libwebp | bench passes on the RTL (12 runs) and on P12's netlists from four starts | P12 sign-off | met |
 | At least 0.5 pixels a cycle over the workload | 0.6003 | P12 sign-off | met |
-| One pixel a cycle inside copies and cache hits | 0.9168 on the workload (long-code hits in `wl_swatches_64x64`), listed after three attempts; short copies 0.9844 of the specified cycles; 0.9793 with an entropy image (`make entropy-rate`, RTL) | P12 sign-off | open (listed) |
+| One pixel a cycle inside copies and cache hits | 0.9168 on the workload (long-code hits in `wl_swatches_64x64`), listed after three attempts; short copies 0.9844 of the specified cycles; with an entropy image 1.0000 and a stretch cost of 0.9845, but one- and two-pixel copies there 1.9531 times the specified cycles | P12 sign-off; `make entropy-rate` on the RTL of a57b800 | open (listed) |
 | MBIST March C- within 45,000 cycles | 25,622 cycles; on the routed netlist 25,622 (bench count), and the run sequence 25,616 from the test ports and 25,622 over AHB-Lite, clean and with a stuck macro in G1 and in G2 | P12 sign-off and `make mbist-sim` on P12's routed netlist | met |
 | Mutants | pass; survivor 110 proved equivalent at the ports (`make formal-m110`) | P12 sign-off; proofs of d656e21 | met |
 | Power on the workload | 107.8 mW (estimate); 107.9 mW and 1.20% IR drop with MBIST group G1 | P12 sign-off and its MBIST IR-drop run | recorded |
@@ -111,11 +111,16 @@ Open in release 1.0:
   green code once reach 1.0000 in the bench, but miss the symbol loop at
   placement by 196 to 481 ps (runs T3, T4 and T6), so the frozen decoder
   stays and the goal is listed.
-- copies and cache-hit runs in an image with an entropy image:
-  `make entropy-rate` decodes a four-group file at 0.9793 pixels a cycle
-  (1.0000 for the same tokens without the entropy image), and its worst
-  stretch of short copies takes 1.4795 times the specified cycles, about
-  10 front-end cycles a copy. The target fails, as a listed miss.
+- copies and cache-hit runs in an image with an entropy image: in release
+  1.0 a four-group file decoded at 0.9793 pixels a cycle, and a copy took
+  about 10 front-end cycles, because the group queue restarted after every
+  copy. After the release the group tracker keeps eight groups, fills up to
+  three a cycle and moves past a copy during its length step (commit
+  f749f45): the same file reads 1.0000 pixels a cycle with a worst stretch
+  cost of 0.9845, as without an entropy image. A copy there still takes 4
+  front-end cycles (5 when the queue refills), so back-to-back one- and
+  two-pixel copies take 1.9531 times the specified cycles, and `make
+  entropy-rate` fails on them, as a listed miss.
 - margins: setup +17.7 ps on the `fabric_rst_n` input path and +36.6 ps on
   the symbol loop, hold +9.4 ps at the fast corner; flat timing at the SoC
   can read hold a few ps worse than the block alone.
@@ -128,10 +133,6 @@ Open in release 1.0:
   the cause was not found.
 - the proofs of mutant 110 start from all registers at zero with the reset
   free, so a power-up state before the reset is not covered.
-- when `test_mbist` is lowered after a run and raised again during a
-  decode, the test outputs read 0 until the new run starts, where the
-  specification's rule would keep the previous result (design review,
-  MB2). The documents should settle it.
 - the MBIST races of the interface and a cache lookup right after a run
   pass on the RTL (`make mbist-races`, added after release 1.0, design
   review MB1), outside the sign-off bench, so no netlist run covers them.
