@@ -2,9 +2,7 @@
 // group_tracker.sv : entropy group of each pixel, read ahead
 // =============================================================================
 
-module group_tracker #(
-  parameter int DEPTH = 8
-) (
+module group_tracker (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -31,6 +29,8 @@ module group_tracker #(
   input  logic [127:0] group_data
 );
 
+  // a drop shifts by at most seven groups, and the counts are 4 bits
+  localparam int DEPTH    = 8;
   localparam int PUSH_MAX = 3;
 
   typedef enum logic [2:0] {
@@ -66,6 +66,7 @@ module group_tracker #(
   logic [127:0]    buffer;
   logic            outstanding;
   logic            restart_pending;
+  logic            relocating;
   logic [12:0]     restart_skip;
   logic            hit;
   logic            next_in_word;
@@ -81,7 +82,8 @@ module group_tracker #(
 
   // a queue about to be flushed reads as empty
   assign count = (restart || restart_pending) ? 4'd0 : fifo_count;
-  assign complete = (produce_y == height) && (state == RUN) && !restart && !restart_pending;
+  assign complete = (produce_y == height) && (state == RUN) && !restart && !restart_pending &&
+                    !relocating;
   assign head_group = fifo[0];
 
   assign block_row_end = (rows_left == 12'd0);
@@ -96,7 +98,9 @@ module group_tracker #(
   assign next_in_word = (block[4:0] != 5'h1F);
   assign group_here = buffer[4*block[4:0] +: 4];
   assign group_next = buffer[4*(block[4:0] + 5'd1) +: 4];
-  assign room = 4'(DEPTH) - fifo_count + 4'(pop);
+  // A pop arrives late from the table entry, so the room ignores it and the
+  // queue settles at seven groups.
+  assign room = 4'(DEPTH) - fifo_count;
 
   always_comb begin
     push_count = 2'(PUSH_MAX);
@@ -111,15 +115,16 @@ module group_tracker #(
     end
   end
 
-  assign push = (state == RUN) && !restart && !restart_pending && (produce_y != height) && hit &&
-                (push_count != 2'd0);
+  assign push = (state == RUN) && !restart && !restart_pending && !relocating &&
+                (produce_y != height) && hit && (push_count != 2'd0);
 
   // ---------------------------------------------------------------------------
   // Target of a restart
   // ---------------------------------------------------------------------------
 
   // The pixel after a copy is found directly when it lies in the head's row
-  // or the next one. Anything further away steps a row a cycle.
+  // or the next one, and its block in the cycle after. Anything further away
+  // steps a row a cycle.
   logic [12:0] wrap_x;
   logic        target_near;
   logic        target_direct;
@@ -247,8 +252,10 @@ module group_tracker #(
       buffer_valid <= 1'b0;
       outstanding <= 1'b0;
       restart_pending <= 1'b0;
+      relocating <= 1'b0;
     end else begin
       group_req <= 1'b0;
+      relocating <= 1'b0;
 
       // a response can land after a stop, so it is always absorbed
       if (group_valid) begin
@@ -286,9 +293,14 @@ module group_tracker #(
           produce_row <= target_row;
           produce_row_next <= target_row_next;
           rows_left <= target_rows_left;
-          block <= target_row + (target_x >> block_bits);
-          row_left <= width_m1 - target_x;
-          column_left <= block_mask - (target_x & block_mask);
+          relocating <= 1'b1;
+        end
+      end else if (relocating) begin
+        block <= produce_row + (produce_x[11:0] >> block_bits);
+        row_left <= width_m1 - produce_x[11:0];
+        column_left <= block_mask - (produce_x[11:0] & block_mask);
+        if (state == FETCH && group_valid) begin
+          state <= RUN;
         end
       end else begin
         case (state)
@@ -378,6 +390,7 @@ module group_tracker #(
       assert (!(restart && pop));
       assert (!restart || state == RUN || state == FETCH);
       assert (!(restart && restart_pending));
+      assert (!(restart && relocating));
     end
   end
 

@@ -287,8 +287,8 @@ module prefix_decoder #(
   // A length or distance entry holds its total, so the window skips the extra
   // bits in the entry's own cycle and they are read later from registers. The
   // window must then hold the code's longest total and the next code. Images
-  // with an entropy image keep the extra-bit steps, since their group queue
-  // restarts after every copy anyway.
+  // with an entropy image keep the extra-bit steps, since the group queue moves
+  // past the copy from the length's step.
   logic distance_trivial;
   logic length_enable;
   logic distance_enable;
