@@ -11,7 +11,8 @@ include flow/handoff.mk
 include scripts/netlist_sim/netlist_sim.mk
 
 .PHONY: ci cases test-model bench mutants early signoff signoff-steps clean picture four-state clock-report \
-        signoff-run signoff-ir-mbist check-final formal-m110 entropy-rate mbist-races
+        signoff-run signoff-ir-mbist check-final formal-m110 entropy-rate mbist-races \
+        tracker-sim
 
 # ------------------------------------------------------------------------------
 # Model and test cases
@@ -79,6 +80,30 @@ entropy-rate:
 	                    rate, cost, short; exit 1 } \
 	           printf "entropy-rate: PASS, %s pixels a cycle, copy cost %s, short copy cost %s\n", rate, cost, short }' \
 	  $(RATE_WORK)/run.log
+
+# ------------------------------------------------------------------------------
+# Group tracker alone, random images against a reference of each pixel's group
+# ------------------------------------------------------------------------------
+
+TRACKER_WORK   = build/tracker_sim
+TRACKER_JOBS  ?= 4
+TRACKER_SEEDS ?= 12
+TRACKER_IMAGES ?= 20000
+
+tracker-sim:
+	mkdir -p $(TRACKER_WORK)/logs
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --build-jobs $(TRACKER_JOBS) \
+	  -Mdir $(TRACKER_WORK)/obj --top-module group_tracker_tb tb/group_tracker_tb.sv rtl/group_tracker.sv \
+	  > $(TRACKER_WORK)/build.log 2>&1 || { tail -20 $(TRACKER_WORK)/build.log; exit 1; }
+	rm -f $(TRACKER_WORK)/logs/*.log
+	seq 1 $(TRACKER_SEEDS) | xargs -P $(TRACKER_JOBS) -I{} sh -c \
+	  '$(TRACKER_WORK)/obj/Vgroup_tracker_tb +seed={} +images=$(TRACKER_IMAGES) +max_pixels=60000 \
+	   > $(TRACKER_WORK)/logs/seed{}.log 2>&1'
+	@passed=$$(grep -lx PASS $(TRACKER_WORK)/logs/seed*.log | wc -l); \
+	grep -h '^seed' $(TRACKER_WORK)/logs/seed*.log; \
+	if [ "$$passed" -ne $(TRACKER_SEEDS) ]; then \
+	  echo "tracker-sim: FAIL, $$passed of $(TRACKER_SEEDS) seeds passed"; exit 1; fi; \
+	echo "tracker-sim: PASS, $(TRACKER_SEEDS) seeds"
 
 # ------------------------------------------------------------------------------
 # MBIST races and the cache after a run (not a sign-off bench run)

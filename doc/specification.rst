@@ -487,8 +487,9 @@ of each token as built, which section 10 uses.
                                 for a distance code of one symbol after such a
                                 length symbol
    copy with an entropy image   4 (length symbol, length extra-bit step,
-                                distance symbol, distance extra-bit step), 5
-                                when the group queue refills (section 6.2)
+                                distance symbol, distance extra-bit step) when
+                                the queued groups cover the copy, at least 6
+                                when the group queue is refilled (section 6.2)
    second-level read            1 more
    ===========================  ==================================================
 
@@ -516,15 +517,23 @@ in three cases:
 In an image with an entropy image, the group tracker keeps the groups of the
 next eight pixels in a queue. It pushes up to three groups a cycle from the
 entropy-image word that it holds, and reads the next word from
-``u_subimage_ram[3]`` on a miss, which takes 2 cycles. A step that needs the
-group of the next pixel waits until the queue holds three groups or every
-group of the image is queued. The length's extra-bit step moves the queue past
-the copy. A copy shorter than the queue's content drops as many groups and the
-producer carries on. Otherwise the producer is moved to the pixel after the
-copy in the same cycle when that pixel lies in the current row or the next,
-and a row a cycle further on, and the queue is refilled. A copy then costs 4
-cycles, or 5 when the queue is refilled from the held word, so a run of copies
-of three or more pixels keeps the back end busy.
+``u_subimage_ram[3]`` on a miss, during which nothing is pushed for 3
+cycles. The queue's room does not count the pop of the same cycle, which
+arrives late from the table entry, so the queue settles at seven groups. A
+step that needs the group of the next pixel waits until the queue holds three
+groups or every group of the image is queued. The length's extra-bit step
+moves the queue past the copy. When the copy is shorter than the queue's
+content and the pixel after it lies in the current row or the next, the queue
+drops as many groups and the producer carries on. Otherwise the producer is
+moved to the pixel after the copy, in the same cycle when that pixel lies in
+the current row or the next and a row a cycle further on, finds its block in
+the following cycle, and refills the queue. A copy costs 4 cycles when its
+groups are dropped. A refill adds 2 cycles when the new block is in the held
+word, 3 more for each word read, and one for each row passed a cycle at a
+time. A run of copies of three pixels or more therefore takes the cycles of
+table 7 for copies without an entropy image, and one of four pixels or more
+keeps the back end busy. In an image narrower than eight pixels most copies
+pass more than one row and refill the queue.
 
 The bit reader inserts a 64-bit beat only while its register holds fewer than
 64 bits. At the full input rate the window then holds at least 33 bits at the
@@ -854,12 +863,15 @@ hits reach one pixel a cycle by that reading except in five cases, which are
 open misses of the requirements:
 
 * In an image with an entropy image a copy keeps its two extra-bit steps and
-  costs 4 front-end cycles, or 5 when the group queue is refilled (table 7).
-  Back-to-back copies of one and two pixels there reach 0.25 and 0.5 pixels a
-  cycle, against 0.5 and 0.67 without an entropy image. Longer copies and runs
-  of cache hits keep the back end busy. The ``copy_rate`` run reads 1.0000
-  pixels a cycle over the copies and hits of its four-group file and a worst
-  stretch cost of 0.9845, the same as for its tokens without an entropy image.
+  costs at least 4 front-end cycles (table 7), against the 2 of a one-pixel
+  copy and 3 of a two-pixel copy. In the ``copy_rate`` run, stretches of
+  back-to-back one- and two-pixel copies there take 1.9531 times those
+  cycles. In images narrower than eight pixels most copies refill the group
+  queue, and back-to-back copies of three pixels in a one-pixel-wide image
+  take about 12 cycles each. Longer copies and runs of cache hits keep the
+  back end busy in wider images. The ``copy_rate`` run reads 1.0000 pixels a
+  cycle over the copies and hits of its four-group file and a worst stretch
+  cost of 0.9845, the same as for its tokens without an entropy image.
 * A length or distance symbol with a total over 15, or whose window is short
   of its code's longest total and 15 bits, takes a step for its extra bits
   (section 6.2).
