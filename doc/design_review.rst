@@ -684,17 +684,19 @@ Table 5 gives the findings.
        reads 0.977 pixels a cycle (387 stall cycles in 16,384 pixels), 0.994
        with 16-pixel blocks.
      - Fault
-     - None yet. Fetch the next word and the word at the next row start into
-       a second buffer. Listed in Specification, section 8.4
-     - None; no bench case measures it
+     - Closed by the group tracker change (section 9): a queue of eight
+       filled up to three groups a cycle covers a word read
+     - ``+test=copy_rate`` (``make entropy-rate``): 4 group waits in the hit
+       runs of the four-group file, 1.0000 pixels a cycle
    * - G5
      - Also in the frozen design. In an image with an entropy image, the
        distance extra-bit step waits for the group queue to refill after the
        length, so a copy costs about 10 front-end cycles, not the 4 of the
        steps.
      - Documentation
-     - Specification, table 7 and section 8.4
-     - None; no bench case measures it
+     - Specification, table 7 and section 8.4; the group tracker change
+       (section 9) brings a copy to 4 cycles
+     - ``+test=copy_rate`` (``make entropy-rate``)
    * - G6 to G9
      - Section 6.3 of the change gave 109 bits a group where the RTL held 200,
        stated the length rule with the wrong bound (lengths 1, 2, 2: the
@@ -792,9 +794,9 @@ gives what it found.
        and a simulation of the group tracker alone shows three groups again
        8 cycles later, so the copy costs about 10.
      - Fault
-     - Specification, table 7 and section 8.4 (finding G5). The model still
-       counts 4 cycles
-     - None; no bench case measures it
+     - Specification, table 7 and section 8.4 (finding G5). The group
+       tracker change (section 9) brings the copy to the model's 4 cycles
+     - ``+test=copy_rate`` (``make entropy-rate``)
    * - K8
      - The shift choice of the bit window now waits on the total's zero test
        and the class bits, about three levels on the path that was worst in
@@ -815,3 +817,99 @@ gives what it found.
      - Documentation
      - Comment and pending list corrected
      - None
+
+9 Review of the group tracker change
+====================================
+
+In an image with an entropy image a copy cost about 10 front-end cycles,
+because the group queue restarted after every copy (findings G4, G5 and K7),
+and ``make entropy-rate`` read 0.9793 pixels a cycle and a stretch cost of
+1.4795. The change keeps eight groups in the queue, pushes up to three a
+cycle, and moves the queue past a copy during the length's extra-bit step,
+by dropping groups or by moving the producer directly (Specification,
+section 6.2). The change was reviewed as the plan was, by working concrete
+cases through the requirements and the changed specification. The review
+also drove the tracker alone with random images and a consumer that pops and
+restarts as the decoder does, checking every queued group against a
+reference in every cycle (2.4 million images, 1.37 billion cycles, no
+error), and six mutants of the tracker, each caught within 500 images. That
+testbench is ``make tracker-sim``. The review synthesized the tracker alone
+for its timing estimates, and did not run the full bench. Table 8 gives the
+findings.
+
+.. list-table:: Table 8. Findings on the group tracker change
+   :header-rows: 1
+   :widths: 5 36 10 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - Q1
+     - Table 7 gave 4 or 5 cycles for a copy. A 134 x 3 image with 4-pixel
+       blocks, head at (105, 1) and a skip of 22, lands in the last block of
+       word 0 and reads word 1, so the copy costs 9. A skip of 1,159 in a
+       1,161-pixel row reads two words and costs 12.
+     - Documentation
+     - Specification, table 7 and section 6.2 give 4 cycles for a drop, 2
+       more for a refill from the held word, 3 for each word read and one for
+       each row passed
+     - ``make tracker-sim`` (seed 5, width 500, copies of 12 pixels:
+       6.1 cycles a copy)
+   * - Q2
+     - Back-to-back three-pixel copies in a 500 x 40 image took 4 cycles a
+       copy, 0.75 pixels a cycle, where section 6.2 said that three pixels or
+       more keep the back end busy.
+     - Documentation
+     - Section 6.2 now says that three pixels take the cycles of table 7
+       (pixels plus one) and four keep the back end busy
+     - ``make tracker-sim`` (3-pixel copies 0.750, 4-pixel copies 1.000)
+   * - Q3
+     - An image narrower than eight pixels relocates after most copies: a
+       1 x 12,000 image with back-to-back three-pixel copies takes about 12
+       cycles a copy. The old tracker was no faster.
+     - Risk
+     - Listed in section 8.4. A drop across several rows would need a small
+       table of head positions
+     - ``make tracker-sim`` (width 1, 3-pixel copies: 0.248 pixels a cycle)
+   * - Q4
+     - ``pop`` arrives late from the table entry and fed the queue's room,
+       the push count and the producer's adders: 1,105 ps from ``pop`` to
+       ``produce_y`` in the review's synthesis, against 732 ps before.
+     - Risk
+     - The room no longer counts the pop, and the queue settles at seven
+       groups (commit d92bbee)
+     - ``make tracker-sim``; copy-rate figures unchanged (1.0000, 0.9845);
+       run P13
+   * - Q5
+     - A relocation formed the target and its block in one cycle:
+       ``head_left`` to ``block`` 1,331 ps in the review's synthesis with one
+       threshold flavour.
+     - Risk
+     - The block is found in the cycle after the restart (commit d92bbee)
+     - ``make tracker-sim``; run P13
+   * - Q6
+     - Section 8.4 gave 0.25 and 0.5 pixels a cycle with an entropy image
+       against 0.5 and 0.67 without, on two different counts.
+     - Documentation
+     - Section 8.4 gives the cycles against table 7's
+     - None
+   * - Q7
+     - The decoder's comment still gave the queue's restart as the reason
+       for the kept extra-bit steps.
+     - Documentation
+     - Comment corrected
+     - None
+   * - Q8
+     - ``DEPTH`` was a parameter, but a drop shifts by three bits and the
+       counts are four bits, so only eight or fewer works.
+     - Risk
+     - A local parameter
+     - None
+
+One- and two-pixel copies in an image with an entropy image still take 4
+cycles, against 2 and 3 in table 7, and ``make entropy-rate`` fails on them
+(``entropy_short_copy_cost`` 1.9531 on commit d92bbee). The fast length and
+distance paths would need the group of the pixel after the copy in the
+distance symbol's own cycle, so they stay off in such images.
