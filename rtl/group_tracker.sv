@@ -165,34 +165,42 @@ module group_tracker (
   // Group queue
   // ---------------------------------------------------------------------------
 
-  logic [DEPTH-1:0][3:0] fifo_shifted;
-  logic [3:0]            fifo_base;
+  // Both outcomes of the late pop are formed from registers, and the pop
+  // only selects between them.
+  logic [DEPTH-1:0][3:0] fifo_kept;
+  logic [DEPTH-1:0][3:0] fifo_popped;
+  logic [DEPTH-1:0][3:0] fifo_other;
+  logic [3:0]            count_kept;
+  logic [3:0]            count_other;
+  logic [3:0]            count_popped;
+  logic                  count_clear;
 
-  assign fifo_shifted = pop ? (fifo >> 4) : fifo;
-  assign fifo_base = fifo_count - 4'(pop);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fifo_count <= 4'd0;
-    end else if (stop || start || (restart_pending && state == RUN)) begin
-      fifo_count <= 4'd0;
-    end else if (restart) begin
-      if (restart_drop) begin
-        fifo <= fifo >> (4 * skip[2:0]);
-        fifo_count <= fifo_count - 4'(skip[2:0]);
-      end else begin
-        fifo_count <= 4'd0;
-      end
-    end else begin
-      fifo <= fifo_shifted;
-      if (push) begin
-        for (int k = 0; k < PUSH_MAX; k++) begin
-          if (2'(k) < push_count) begin
-            fifo[fifo_base + 4'(k)] <= (12'(k) > column_left) ? group_next : group_here;
-          end
+  always_comb begin
+    fifo_kept = fifo;
+    fifo_popped = fifo >> 4;
+    if (push) begin
+      for (int k = 0; k < PUSH_MAX; k++) begin
+        if (2'(k) < push_count) begin
+          fifo_kept[fifo_count + 4'(k)] = (12'(k) > column_left) ? group_next : group_here;
+          fifo_popped[fifo_count - 4'd1 + 4'(k)] = (12'(k) > column_left) ? group_next : group_here;
         end
       end
-      fifo_count <= fifo_base + (push ? 4'(push_count) : 4'd0);
+    end
+  end
+
+  assign count_clear = stop || start || (restart_pending && state == RUN);
+  assign count_kept = fifo_count + (push ? 4'(push_count) : 4'd0);
+  assign fifo_other = (restart && restart_drop) ? (fifo >> (4 * skip[2:0])) : fifo_kept;
+  assign count_other = count_clear ? 4'd0 :
+                       restart ? (restart_drop ? fifo_count - 4'(skip[2:0]) : 4'd0) : count_kept;
+  assign count_popped = count_clear ? 4'd0 : count_kept - 4'd1;
+
+  always_ff @(posedge clk) begin
+    fifo <= pop ? fifo_popped : fifo_other;
+    if (!rst_n) begin
+      fifo_count <= 4'd0;
+    end else begin
+      fifo_count <= pop ? count_popped : count_other;
     end
   end
 
@@ -200,8 +208,25 @@ module group_tracker (
   // Head position, for restarts after a copy
   // ---------------------------------------------------------------------------
 
+  // The late pop comes first, so that it drives the last select
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (pop) begin
+      if (head_left == 12'd0) begin
+        head_x <= 12'd0;
+        head_y <= head_y + 15'd1;
+        head_left <= width_m1;
+        if (head_rows_left == 12'd0) begin
+          head_row <= head_row_next;
+          head_row_next <= head_row_next + 12'(row_blocks);
+          head_rows_left <= block_mask;
+        end else begin
+          head_rows_left <= head_rows_left - 12'd1;
+        end
+      end else begin
+        head_x <= head_x + 12'd1;
+        head_left <= head_left - 12'd1;
+      end
+    end else if (start) begin
       head_x <= 12'd0;
       head_y <= 15'd0;
       head_row <= 12'd0;
@@ -222,22 +247,6 @@ module group_tracker (
       head_row_next <= produce_row_next;
       head_left <= width_m1 - produce_x[11:0];
       head_rows_left <= rows_left;
-    end else if (pop) begin
-      if (head_left == 12'd0) begin
-        head_x <= 12'd0;
-        head_y <= head_y + 15'd1;
-        head_left <= width_m1;
-        if (head_rows_left == 12'd0) begin
-          head_row <= head_row_next;
-          head_row_next <= head_row_next + 12'(row_blocks);
-          head_rows_left <= block_mask;
-        end else begin
-          head_rows_left <= head_rows_left - 12'd1;
-        end
-      end else begin
-        head_x <= head_x + 12'd1;
-        head_left <= head_left - 12'd1;
-      end
     end
   end
 
@@ -388,6 +397,7 @@ module group_tracker (
   always_ff @(posedge clk) begin
     if (rst_n && !stop && !start) begin
       assert (!(restart && pop));
+      assert (!(pop && (fifo_count == 4'd0 || state == LOCATE)));
       assert (!restart || state == RUN || state == FETCH);
       assert (!(restart && restart_pending));
       assert (!(restart && relocating));
