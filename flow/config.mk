@@ -112,6 +112,7 @@ export POST_CTS_TCL            =  $(FLOW_DIR)/cts_repair.tcl
 # Margins over what extraction took from the global-route estimates in runs
 # P5 and P6: 4 ps of setup on the symbol loop, up to 17 ps of hold on shift
 # paths, and up to 12% of slew on long nets (fanout 123 at 0.322 ns in P6).
+# Scan links inside one leaf have their own hold margin in the hook.
 export HOLD_SLACK_MARGIN       =  20
 export SETUP_SLACK_MARGIN      =  20
 export SLEW_MARGIN             =  20

@@ -505,12 +505,52 @@ foreach branch $macro_branches {
 global_connect
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree existed, so most
+# neighbours hang on different leaves and some on different trees. They are
+# stitched again in tree order, leaf by leaf.
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -setup
+
+# A scan link whose two flip-flops share a leaf net sees no skew but the
+# leaf wire's, and it has about 15 ps of hold at the fast corner without a
+# buffer, so the flow's hold margin would buffer nearly every one. It is held
+# to link_margin instead. In run P12 the unbuffered links of this kind lost
+# at most 4.7 ps from this stage's estimate to extraction, so 15 ps keeps
+# them above P12's worst hold of 9.4 ps. The links keep a false path
+# afterwards, so that the repair after global routing does not buffer them
+# to the flow's margin. Sign-off and the hold ECO stage still time them
+# under the mode constraints.
+set link_margin 15
+set leaf_links  {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set driver [net_driver [[$inst findITerm SI] getNet]]
+  if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "QN"} {
+    continue
+  }
+  if {[[[$driver getInst] findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
+    lappend leaf_links [get_pins "[$inst getName]/SI"]
+  }
+}
+utl::info FLW 868 "[llength $leaf_links] scan links inside one leaf, held to $link_margin ps of hold"
+
+set_false_path -hold -to $leaf_links
+repair_timing_helper -hold
+unset_path_exceptions -hold -to $leaf_links
+repair_timing -hold -hold_margin $link_margin -verbose
+set_false_path -hold -to $leaf_links
 
 detailed_placement
 check_placement -verbose
