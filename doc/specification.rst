@@ -1126,13 +1126,16 @@ meets a run is served by that run, and the cache is cleared after it
 Scan is full. Every flip-flop except the reset synchronizers' is a scan
 flip-flop (``SDFHx1``, whose only output is inverted, so each chain inverts at
 every stage). The flow swaps the flip-flops after the floorplan and stitches
-the chains after global placement, by location. There are 16 chains: chains 0
+the chains after global placement, by location. Once the clock tree is built,
+it stitches them again in tree order, taking the flip-flops of each leaf net
+together in nearest-neighbour order, so that most links join two flip-flops
+on one leaf buffer and need no hold buffer. Such a link is repaired to 15 ps
+of hold at the tree stage, every other endpoint to the flow's 20 ps. There are 16 chains: chains 0
 to 14 on ``core_clk`` and chain 15 on ``fabric_clk``, on ``test_si[i]`` and
 ``test_so[i]``, each port behind a buffer. No chain crosses a clock, so none
 needs a lockup latch. Chains of one clock differ in length by one flip-flop at
-most (607 or 608 on ``core_clk`` and 111 on ``fabric_clk`` in run P5), and
-none ends on a synchronizer's first stage. The stitching writes the chain
-order to ``scan_chains.txt`` in the flow's reports.
+most, and none ends on a synchronizer's first stage. Each stitching writes
+the chain order to ``scan_chains.txt`` in the flow's reports.
 
 In scan, ``test_mode`` and ``test_se`` are high during shift, and the tester
 holds both reset ports high during shift and capture. Shift runs at 100 MHz on
