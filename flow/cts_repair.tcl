@@ -272,6 +272,15 @@ utl::info FLW 864 "$leaf_copies leaf buffer copies on [llength $leaf_nets] wide 
 global_connect
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree existed, so most
+# neighbours hang on different leaves and some on different trees. They are
+# stitched again in tree order, leaf by leaf, now that the leaves are final.
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
+# ------------------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------------------
 
@@ -503,15 +512,6 @@ foreach branch $macro_branches {
     $name $offset $count [llength [dict get $::branch_relays $name]]]
 }
 global_connect
-
-# ------------------------------------------------------------------------------
-# Scan chains
-# ------------------------------------------------------------------------------
-
-# The chains were stitched by location before the tree existed, so most
-# neighbours hang on different leaves and some on different trees. They are
-# stitched again in tree order, leaf by leaf.
-source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # ------------------------------------------------------------------------------
 # Repair

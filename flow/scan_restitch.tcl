@@ -179,8 +179,7 @@ if {$total != $scan_flops} {
 # Stitch
 # ------------------------------------------------------------------------------
 
-# The chain ends keep their port buffers and test_mode gates. Buffers that
-# repair put on the old links are removed below once they drive nothing.
+# The chain ends keep their port buffers and test_mode gates.
 set old_drivers [dict create]
 proc restitch_connect {iterm net old_drivers_name} {
   upvar $old_drivers_name old_drivers
@@ -225,41 +224,23 @@ foreach index [lsort -integer [dict keys $chain_order]] {
   restitch_connect [[$block findInst scan_out_gate_$index] findITerm A] $previous old_drivers
 }
 
-# Buffers left without a load, followed back through buffer chains
-set removed 0
-while {[dict size $old_drivers] > 0} {
-  set next [dict create]
-  dict for {name inst} $old_drivers {
-    if {[$block findInst $name] eq "NULL"} {
-      continue
-    }
-    set out  [[$inst findITerm Y] getNet]
-    set used [expr {$out ne "NULL" && [llength [$out getBTerms]] > 0}]
-    if {$out ne "NULL"} {
-      foreach iterm [$out getITerms] {
-        if {[$iterm isInputSignal]} {
-          set used 1
-        }
-      }
-    }
-    if {$used} {
-      continue
-    }
-    set in [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    if {$out ne "NULL"} {
-      odb::dbNet_destroy $out
-    }
-    incr removed
-    if {$in ne "NULL"} {
-      foreach driver [$in getITerms] {
-        if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-          dict set next [[$driver getInst] getName] [$driver getInst]
-        }
+# Buffers that repair put on the old links and that now drive nothing stay
+# in place. Destroying them inside the clock tree stage made the following
+# repair_design stop on a stale pin (ORD-2018).
+set unloaded 0
+dict for {name inst} $old_drivers {
+  set out  [[$inst findITerm Y] getNet]
+  set used [expr {$out ne "NULL" && [llength [$out getBTerms]] > 0}]
+  if {$out ne "NULL"} {
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        set used 1
       }
     }
   }
-  set old_drivers $next
+  if {!$used} {
+    incr unloaded
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -294,5 +275,5 @@ dict for {clock sizes} $lengths {
   lappend summary "[llength $sizes] on $clock of $range"
 }
 set total_wire [tcl::mathop::+ {*}[dict values $wire]]
-utl::info FLW 875 [format "Stitched %d scan flip-flops again along the clock tree into %d chains, %s, with %.0f um of chain wire, %d link buffers removed." \
-  $total [dict size $chain_order] [join $summary ", "] $total_wire $removed]
+utl::info FLW 875 [format "Stitched %d scan flip-flops again along the clock tree into %d chains, %s, with %.0f um of chain wire, %d link buffers left without a load." \
+  $total [dict size $chain_order] [join $summary ", "] $total_wire $unloaded]
