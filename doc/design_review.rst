@@ -907,6 +907,16 @@ findings.
      - Risk
      - A local parameter
      - None
+   * - Q9
+     - Found after the review by ``make formal-m110``, whose front proof
+       stopped on undefined constants. With the producer in the last block
+       of the held word, the group of the next block was read past the
+       word's 128 bits. The value was never pushed, since the push stops at
+       the word's end, but simulation gave X and the proof could not start.
+     - Fault
+     - The next block's slot is a 5-bit index that wraps; the queue's write
+       slots are formed without an index past the queue
+     - ``make formal-m110`` (every proof passes); ``make tracker-sim``
 
 One- and two-pixel copies in an image with an entropy image still take 4
 cycles, against 2 and 3 in table 7, and ``make entropy-rate`` fails on them

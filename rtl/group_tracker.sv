@@ -72,6 +72,7 @@ module group_tracker (
   logic            next_in_word;
   logic [3:0]      group_here;
   logic [3:0]      group_next;
+  logic [4:0]      next_slot;
   logic [3:0]      room;
   logic [1:0]      push_count;
   logic            push;
@@ -97,7 +98,8 @@ module group_tracker (
   assign hit = buffer_valid && (buffer_word == block[11:5]);
   assign next_in_word = (block[4:0] != 5'h1F);
   assign group_here = buffer[4*block[4:0] +: 4];
-  assign group_next = buffer[4*(block[4:0] + 5'd1) +: 4];
+  assign next_slot = block[4:0] + 5'd1;
+  assign group_next = buffer[4*next_slot +: 4];
   // A pop arrives late from the table entry, so the room ignores it and the
   // queue settles at seven groups.
   assign room = 4'(DEPTH) - fifo_count;
@@ -175,15 +177,20 @@ module group_tracker (
   logic [3:0]            count_popped;
   logic                  count_clear;
 
+  // slot i takes the group of pushed pixel i - base
+  function automatic logic [3:0] pushed_group(input logic [3:0] offset);
+    return (12'(offset) > column_left) ? group_next : group_here;
+  endfunction
+
   always_comb begin
     fifo_kept = fifo;
     fifo_popped = fifo >> 4;
-    if (push) begin
-      for (int k = 0; k < PUSH_MAX; k++) begin
-        if (2'(k) < push_count) begin
-          fifo_kept[fifo_count + 4'(k)] = (12'(k) > column_left) ? group_next : group_here;
-          fifo_popped[fifo_count - 4'd1 + 4'(k)] = (12'(k) > column_left) ? group_next : group_here;
-        end
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && (4'(i) >= fifo_count) && (4'(i) < fifo_count + 4'(push_count))) begin
+        fifo_kept[i] = pushed_group(4'(i) - fifo_count);
+      end
+      if (push && (4'(i) + 4'd1 >= fifo_count) && (4'(i) + 4'd1 < fifo_count + 4'(push_count))) begin
+        fifo_popped[i] = pushed_group(4'(i) + 4'd1 - fifo_count);
       end
     end
   end

@@ -29,8 +29,25 @@ hand-off views and their load test. The release run on the same database passes 
 check but that goal, which a release run counts as a failure, so it reads
 SIGNOFF FAIL.
 
-The figures of the table come from P12 and runs/signoff.csv holds those that
-sign-off records. The records are in runs/runs.rst (record P12).
+Main has changed since release 1.0 in three ways. The group tracker keeps
+eight groups and moves past a copy in its length step, so copies and
+cache-hit runs in an image with an entropy image reach one pixel a cycle
+except for one- and two-pixel copies (record G1). The clock tree hook
+stitches the scan chains again in tree order and holds links inside one
+leaf to 15 ps of hold, which cut the tree stage's hold buffers from 8,971 to
+3,880 on P12's database (record H1). The MBIST test outputs after a new
+rise of `test_mbist` are specified as the RTL gives them. A build of the
+group tracker and hold changes (P13c, 4d2bc23) read -150.4 ps at placement
+against P12's -158.9 ps and was stopped in global routing, because a
+correction of the tracker followed (an index past the held word for a group
+that is never used, which stopped `make formal-m110`). Run P13, `make
+signoff SIGNOFF_FLAGS=--record` in a clean clone of the commit that lands
+that correction, had just started when it was made, so nothing on main
+after release 1.0 has been routed yet.
+
+The figures of the table come from P12 unless they name another run, and
+runs/signoff.csv holds those that sign-off records. The records are in
+runs/runs.rst (record P12).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -117,15 +134,23 @@ Open in release 1.0:
   copy. After the release the group tracker keeps eight groups, fills up to
   three a cycle and moves past a copy during its length step (commit
   f749f45): the same file reads 1.0000 pixels a cycle with a worst stretch
-  cost of 0.9845, as without an entropy image. A copy there still takes 4
-  front-end cycles (5 when the queue refills), so back-to-back one- and
-  two-pixel copies take 1.9531 times the specified cycles, and `make
-  entropy-rate` fails on them, as a listed miss.
+  cost of 0.9845, as without an entropy image. A copy there still takes at
+  least 4 front-end cycles (6 or more when the queue refills), so
+  back-to-back one- and two-pixel copies take 1.9531 times the specified
+  cycles, and `make entropy-rate` fails on them, as a listed miss. A trial
+  that lets such copies take the fast length and distance paths passes
+  `make entropy-rate` (0.9844) but reads 54 ps worse than its base at
+  placement, so it is not taken (records T8 and T9). In images narrower
+  than eight pixels most copies still refill the queue.
 - margins: setup +17.7 ps on the `fabric_rst_n` input path and +36.6 ps on
   the symbol loop, hold +9.4 ps at the fast corner; flat timing at the SoC
   can read hold a few ps worse than the block alone.
 - hold buffers: 9,240 in P12 (2,341 on SRAM inputs, 5,408 on scan paths),
-  against 9,758 in P11; not reduced by design.
+  against 9,758 in P11. After the release the chains are stitched again
+  along the clock tree (record H1): on P12's database the tree stage then
+  inserts 3,880 (325 on scan paths) with a worst fast-corner hold of
+  +14.97 ps against +12.85 ps, but no layout had been routed with it at this
+  commit, so routed hold and `make scan-sim` on the new chains are open.
 - the static IR drop rose to 1.22% from P11's 0.93% at the same power
   (still within 3%). The worst points are the same column of `core_clk`
   clock buffers at x = 281 um in both runs, and the cells from x = 270 to
@@ -180,8 +205,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's tests against libwebp, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through detailed placement
 (with scan chains) followed by the floorplan check, and `signoff run --early`
-on the placed database. It takes about 50 minutes on 8 cores (51 minutes in a clean clone of
-fa79843).
+on the placed database. It takes about 50 to 60 minutes on 8 cores (62 minutes in a clean clone of
+fd85a3a, beside a flow run).
 
 `make signoff` builds the design from a clean checkout to GDS (P12 took
 4 hours 23 minutes to the GDS on 8 threads, 33 GB at its peak in detailed
@@ -205,7 +230,7 @@ MBIST sequence of the integration notes from the test ports and over AHB-Lite.
 `make outline` derives the outline from a synthesis report, `make pin-table`
 exports the pin table and `make hold-buffers` lists the hold buffers by the
 class of their endpoint. `make formal-m110` runs the proofs of the `assemble_valid`
-reset mutant (`formal/m110/`). `make mbist-races` runs the MBIST races of the interface and a
+reset mutant (`formal/m110/`). `make tracker-sim` drives the group tracker alone with random images and checks every queued group (about a minute). `make mbist-races` runs the MBIST races of the interface and a
 decode right after a run on the RTL (3 minutes). `make entropy-rate` measures copies,
 cache-hit runs and back-to-back one- and two-pixel copies in images with an entropy
 image on the RTL, and fails below one pixel a cycle or above the specified cycles.
