@@ -149,8 +149,10 @@ Open in release 1.0:
   against 9,758 in P11. After the release the chains are stitched again
   along the clock tree (record H1): on P12's database the tree stage then
   inserts 3,880 (325 on scan paths) with a worst fast-corner hold of
-  +14.97 ps against +12.85 ps, but no layout had been routed with it at this
-  commit, so routed hold and `make scan-sim` on the new chains are open.
+  +14.97 ps against +12.85 ps, and the tree stage of P13c inserted 4,828
+  against P12's 8,972. No layout had been routed with it at this commit, so
+  routed hold, the buffers after global routing and `make scan-sim` on the
+  new chains are open.
 - the static IR drop rose to 1.22% from P11's 0.93% at the same power
   (still within 3%). The worst points are the same column of `core_clk`
   clock buffers at x = 281 um in both runs, and the cells from x = 270 to
