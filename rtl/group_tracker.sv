@@ -16,9 +16,11 @@ module group_tracker (
 
   // decoder side: head is the pixel after the current one
   input  logic         pop,
+  input  logic         pop_two,
   input  logic         restart,
   input  logic [12:0]  skip,
   output logic [3:0]   head_group,
+  output logic [3:0]   second_group,
   output logic [3:0]   count,
   output logic         complete,
 
@@ -86,6 +88,7 @@ module group_tracker (
   assign complete = (produce_y == height) && (state == RUN) && !restart && !restart_pending &&
                     !relocating;
   assign head_group = fifo[0];
+  assign second_group = fifo[1];
 
   assign block_row_end = (rows_left == 12'd0);
 
@@ -168,9 +171,12 @@ module group_tracker (
   // ---------------------------------------------------------------------------
 
   // Both outcomes of the late pop are formed from registers, and the pop
-  // only selects between them.
+  // only selects between them. A pop of two groups, after a two-pixel copy,
+  // is armed a cycle ahead.
   logic [DEPTH-1:0][3:0] fifo_kept;
   logic [DEPTH-1:0][3:0] fifo_popped;
+  logic [DEPTH-1:0][3:0] fifo_popped_one;
+  logic [DEPTH-1:0][3:0] fifo_popped_two;
   logic [DEPTH-1:0][3:0] fifo_other;
   logic [3:0]            count_kept;
   logic [3:0]            count_other;
@@ -184,23 +190,29 @@ module group_tracker (
 
   always_comb begin
     fifo_kept = fifo;
-    fifo_popped = fifo >> 4;
+    fifo_popped_one = fifo >> 4;
+    fifo_popped_two = fifo >> 8;
     for (int i = 0; i < DEPTH; i++) begin
       if (push && (4'(i) >= fifo_count) && (4'(i) < fifo_count + 4'(push_count))) begin
         fifo_kept[i] = pushed_group(4'(i) - fifo_count);
       end
       if (push && (4'(i) + 4'd1 >= fifo_count) && (4'(i) + 4'd1 < fifo_count + 4'(push_count))) begin
-        fifo_popped[i] = pushed_group(4'(i) + 4'd1 - fifo_count);
+        fifo_popped_one[i] = pushed_group(4'(i) + 4'd1 - fifo_count);
+      end
+      if (push && (4'(i) + 4'd2 >= fifo_count) && (4'(i) + 4'd2 < fifo_count + 4'(push_count))) begin
+        fifo_popped_two[i] = pushed_group(4'(i) + 4'd2 - fifo_count);
       end
     end
   end
+
+  assign fifo_popped = pop_two ? fifo_popped_two : fifo_popped_one;
 
   assign count_clear = stop || start || (restart_pending && state == RUN);
   assign count_kept = fifo_count + (push ? 4'(push_count) : 4'd0);
   assign fifo_other = (restart && restart_drop) ? (fifo >> (4 * skip[2:0])) : fifo_kept;
   assign count_other = count_clear ? 4'd0 :
                        restart ? (restart_drop ? fifo_count - 4'(skip[2:0]) : 4'd0) : count_kept;
-  assign count_popped = count_clear ? 4'd0 : count_kept - 4'd1;
+  assign count_popped = count_clear ? 4'd0 : count_kept - (pop_two ? 4'd2 : 4'd1);
 
   always_ff @(posedge clk) begin
     fifo <= pop ? fifo_popped : fifo_other;
@@ -215,24 +227,50 @@ module group_tracker (
   // Head position, for restarts after a copy
   // ---------------------------------------------------------------------------
 
+  // Head after a pop of one or two groups. A pop of two is armed only in
+  // images at least two pixels wide, so it passes at most one row end.
+  logic [11:0] popped_x;
+  logic [14:0] popped_y;
+  logic [11:0] popped_row;
+  logic [11:0] popped_row_next;
+  logic [11:0] popped_left;
+  logic [11:0] popped_rows_left;
+  logic        popped_wrap;
+  logic [11:0] popped_wrap_x;
+
+  assign popped_wrap = pop_two ? (head_left < 12'd2) : (head_left == 12'd0);
+  assign popped_wrap_x = (pop_two && head_left == 12'd0) ? 12'd1 : 12'd0;
+
+  always_comb begin
+    popped_x = head_x + (pop_two ? 12'd2 : 12'd1);
+    popped_y = head_y;
+    popped_row = head_row;
+    popped_row_next = head_row_next;
+    popped_left = head_left - (pop_two ? 12'd2 : 12'd1);
+    popped_rows_left = head_rows_left;
+    if (popped_wrap) begin
+      popped_x = popped_wrap_x;
+      popped_y = head_y + 15'd1;
+      popped_left = width_m1 - popped_wrap_x;
+      if (head_rows_left == 12'd0) begin
+        popped_row = head_row_next;
+        popped_row_next = head_row_next + 12'(row_blocks);
+        popped_rows_left = block_mask;
+      end else begin
+        popped_rows_left = head_rows_left - 12'd1;
+      end
+    end
+  end
+
   // The late pop comes first, so that it drives the last select
   always_ff @(posedge clk) begin
     if (pop) begin
-      if (head_left == 12'd0) begin
-        head_x <= 12'd0;
-        head_y <= head_y + 15'd1;
-        head_left <= width_m1;
-        if (head_rows_left == 12'd0) begin
-          head_row <= head_row_next;
-          head_row_next <= head_row_next + 12'(row_blocks);
-          head_rows_left <= block_mask;
-        end else begin
-          head_rows_left <= head_rows_left - 12'd1;
-        end
-      end else begin
-        head_x <= head_x + 12'd1;
-        head_left <= head_left - 12'd1;
-      end
+      head_x <= popped_x;
+      head_y <= popped_y;
+      head_row <= popped_row;
+      head_row_next <= popped_row_next;
+      head_left <= popped_left;
+      head_rows_left <= popped_rows_left;
     end else if (start) begin
       head_x <= 12'd0;
       head_y <= 15'd0;
@@ -408,6 +446,7 @@ module group_tracker (
       assert (!restart || state == RUN || state == FETCH);
       assert (!(restart && restart_pending));
       assert (!(restart && relocating));
+      assert (!(pop && pop_two && (fifo_count < 4'd2 || width_m1 == 12'd0)));
     end
   end
 

@@ -109,6 +109,18 @@ module prefix_decoder #(
     return (prefix < 6'd4) ? 5'd0 : 5'((prefix - 6'd2) >> 1);
   endfunction
 
+  // the same value less one, the groups a copy skips after its first pixel
+  function automatic logic [20:0] skip_of(input logic [5:0] prefix, input logic [17:0] bits);
+    logic [4:0]  count;
+    logic [17:0] mask;
+    count = extra_of(prefix);
+    mask = 18'((19'd1 << count) - 19'd1);
+    if (prefix < 6'd4) begin
+      return 21'(prefix);
+    end
+    return ((21'd2 + 21'(prefix[0])) << count) + 21'(bits & mask);
+  endfunction
+
   // value of a length or distance prefix with its extra bits
   function automatic logic [20:0] value_of(input logic [5:0] prefix, input logic [17:0] bits);
     logic [4:0]  count;
@@ -143,16 +155,20 @@ module prefix_decoder #(
     end
   end
 
-  // Longest totals of group 0, the only group whose copies take the shortcut
+  // Longest totals over the groups of the image. Group 0 is written first,
+  // so its write starts the maximum again.
   logic [4:0] length_total;
   logic [4:0] distance_total;
+  logic       total_reset;
+
+  assign total_reset = (descriptor_group == 4'd0);
 
   always_ff @(posedge clk) begin
-    if (descriptor_write && descriptor_group == 4'd0) begin
-      if (descriptor_kind == GREEN) begin
+    if (descriptor_write) begin
+      if (descriptor_kind == GREEN && (total_reset || descriptor_total > length_total)) begin
         length_total <= descriptor_total;
       end
-      if (descriptor_kind == DIST) begin
+      if (descriptor_kind == DIST && (total_reset || descriptor_total > distance_total)) begin
         distance_total <= descriptor_total;
       end
     end
@@ -165,7 +181,9 @@ module prefix_decoder #(
   logic       restart;
   logic [12:0] restart_skip;
   logic       group_pop;
+  logic       group_pop_two;
   logic [3:0] head_group;
+  logic [3:0] second_group;
   logic [3:0] group_count;
   logic       group_complete;
   logic       tracker_start;
@@ -180,9 +198,11 @@ module prefix_decoder #(
     .block_bits   (group_bits),
     .row_blocks   (group_row_blocks),
     .pop          (group_pop),
+    .pop_two      (group_pop_two),
     .restart      (restart),
     .skip         (restart_skip),
     .head_group   (head_group),
+    .second_group (second_group),
     .count        (group_count),
     .complete     (group_complete),
     .group_req    (group_req),
@@ -217,6 +237,11 @@ module prefix_decoder #(
   logic                  pending_valid;
   logic [1:0]            pending_kind;
   logic [34:0]           pending_payload;
+  logic [18:0]           distance_descriptor;
+  logic [18:0]           jump_descriptor;
+  logic [3:0]            copy_group;
+  logic                  copy_fit;
+  logic                  copy_two;
 
   // ---------------------------------------------------------------------------
   // Entry select
@@ -286,9 +311,9 @@ module prefix_decoder #(
 
   // A length or distance entry holds its total, so the window skips the extra
   // bits in the entry's own cycle and they are read later from registers. The
-  // window must then hold the code's longest total and the next code. Images
-  // with an entropy image keep the extra-bit steps, since the group queue moves
-  // past the copy from the length's step.
+  // window must then hold the code's longest total and the next code. With an
+  // entropy image only a copy registered as fitting the group queue skips the
+  // distance's extra bits.
   logic distance_trivial;
   logic length_enable;
   logic distance_enable;
@@ -297,15 +322,45 @@ module prefix_decoder #(
   logic fast_length;
   logic fast_distance;
 
-  assign distance_trivial = trivial_of(descriptors[0][4]);
-  assign length_enable = ~use_groups & (step == GREEN) & ((window_bits >= 8'(length_total) + 8'd15) | ended);
-  assign distance_enable = ~use_groups & (step == DIST) & ((window_bits >= 8'(distance_total) + 8'd15) | ended);
+  assign distance_trivial = trivial_of(distance_descriptor);
+  assign length_enable = (step == GREEN) & ((window_bits >= 8'(length_total) + 8'd15) | ended);
+  assign distance_enable = (~use_groups | copy_fit) & (step == DIST) & ((window_bits >= 8'(distance_total) + 8'd15) | ended);
   assign length_class = ~entry_symbol[11] & entry_symbol[8];
 
   // A link entry may look counted, but table_hold keeps the window for it.
   assign fast_shift = entry_valid & entry_counted & ((length_enable & length_class) | distance_enable);
   assign fast_length = fast_shift & (step == GREEN) & ~entry_link;
   assign fast_distance = fast_shift & (step == DIST) & ~entry_link;
+
+  // ---------------------------------------------------------------------------
+  // Short copies with an entropy image
+  // ---------------------------------------------------------------------------
+
+  // The queue holds the groups of the pixels after the current one, so a copy
+  // of one pixel continues with the head's group and a copy of two with the
+  // next one. Whether each fits is known from registers before the length
+  // entry arrives: its groups are queued with one more for the pixel after,
+  // or every group is, and a copy of two crosses at most one row. The entry
+  // then only loads registers for the distance's cycle: the group and green
+  // code after the copy, the fit and the two-group pop.
+  logic        fit_one;
+  logic        fit_two;
+  logic        copy_one_entry;
+  logic        copy_two_entry;
+  logic        copy_fit_next;
+  logic [4:0][18:0] second_descriptors;
+  logic [18:0] jump_descriptor_next;
+  logic [12:0] length_skip;
+
+  assign fit_one = (group_count >= 4'd2) | (group_complete & (group_count >= 4'd1));
+  assign fit_two = ((group_count >= 4'd3) | (group_complete & (group_count >= 4'd2))) & (group_width > 12'd1);
+  assign second_descriptors = descriptors[use_groups ? second_group[GROUP_BITS-1:0] : GROUP_BITS'(0)];
+
+  assign copy_one_entry = (entry_symbol[4:0] == 5'd0);
+  assign copy_two_entry = (entry_symbol[4:0] == 5'd1);
+  assign copy_fit_next = use_groups & fast_length & ~distance_trivial &
+                         ((copy_one_entry & fit_one) | (copy_two_entry & fit_two));
+  assign jump_descriptor_next = entry_symbol[0] ? second_descriptors[0] : head_descriptors[0];
 
   // ---------------------------------------------------------------------------
   // Next step
@@ -410,7 +465,7 @@ module prefix_decoder #(
   assign issue_if_literal = (step <= ALPHA) & ~literal_trivial & ~(literal_green & last_pixel) & space_ok & bits_ok & groups_ok;
   assign issue_if_cache = ~trivial_of(green_descriptor) & ~last_pixel & space_ok & bits_ok & groups_ok;
   assign issue_if_length = length_enable & ~distance_trivial & space_ok;
-  assign issue_if_distance = distance_enable & ~trivial_of(descriptors[0][0]) & (remaining > 26'(copy_length)) & space_ok;
+  assign issue_if_distance = distance_enable & ~trivial_of(jump_descriptor) & (remaining > 26'(copy_length)) & space_ok;
 
   assign entry_cache = (step == GREEN) & entry_symbol[11];
   assign entry_length = (step == GREEN) & ~entry_symbol[11] & entry_symbol[8];
@@ -516,8 +571,9 @@ module prefix_decoder #(
   assign link_address = (POOL_BITS'(entry_symbol) << LINK_SHIFT) | POOL_BITS'(link_aligned[6:0] & link_mask);
   assign link_macros = macro_of(POOL_BITS'(entry_symbol) << LINK_SHIFT);
 
-  // A length entry is followed by the distance code and a distance entry by
-  // the green code, both of group 0, at the entry's total. Starts reach
+  // A length entry is followed by the current group's distance code and a
+  // distance entry by the green code after the copy, both held in registers,
+  // at the entry's total. Starts reach
   // SHORT_TOTAL bits, so these candidates read the whole window, which is
   // never shifted for extra bits while an entry arrives.
   logic [45:0]                         far_reversed;
@@ -536,7 +592,7 @@ module prefix_decoder #(
     end
   end
 
-  assign total_descriptor = (step == DIST) ? descriptors[0][0] : descriptors[0][4];
+  assign total_descriptor = (step == DIST) ? jump_descriptor : distance_descriptor;
   assign total_aligned = far_reversed >> (4'd15 - root_of(total_descriptor));
   assign total_mask = 14'((15'd1 << root_of(total_descriptor)) - 15'd1);
 
@@ -632,6 +688,7 @@ module prefix_decoder #(
   // A length read with its extra bits has them right after its code.
   assign length_window = window[24:0] >> entry_len;
   assign length_value = value_of({1'b0, symbol[4:0]}, 18'(length_window[9:0]));
+  assign length_skip = 13'(skip_of({1'b0, symbol[4:0]}, 18'(length_window[9:0])));
   assign distance_prefix = entry_valid ? {symbol[11], symbol[4:0]} : symbol[5:0];
 
   assign pixel_green = (step == GREEN) ? symbol[7:0] : green_value;
@@ -642,23 +699,25 @@ module prefix_decoder #(
   // Code after the next step. The choices are settled from registers and the
   // next step, which a green entry decides late, picks one.
   logic [4:0][18:0] current_descriptors;
+  logic [4:0][18:0] next_descriptors;
   logic [2:0]       after_green;
   logic [2:0]       after_red;
   logic [2:0]       after_blue;
 
   assign head_descriptors = descriptors[use_groups ? head_group[GROUP_BITS-1:0] : GROUP_BITS'(0)];
   assign current_descriptors = descriptors[current_group[GROUP_BITS-1:0]];
+  assign next_descriptors = (step == DIST) ? descriptors[copy_group[GROUP_BITS-1:0]] : head_descriptors;
   assign red_trivial = current_descriptors[1][7:0];
   assign blue_trivial = current_descriptors[2][7:0];
   assign alpha_trivial = current_descriptors[3][7:0];
 
   always_comb begin
     after_green = GREEN;
-    if (!trivial_of(head_descriptors[1])) begin
+    if (!trivial_of(next_descriptors[1])) begin
       after_green = RED;
-    end else if (!trivial_of(head_descriptors[2])) begin
+    end else if (!trivial_of(next_descriptors[2])) begin
       after_green = BLUE;
-    end else if (!trivial_of(head_descriptors[3])) begin
+    end else if (!trivial_of(next_descriptors[3])) begin
       after_green = ALPHA;
     end
     after_red = GREEN;
@@ -675,10 +734,10 @@ module prefix_decoder #(
       GREEN: begin
         follow_next = after_green;
         case (after_green)
-          RED: follow_descriptor_next = head_descriptors[1];
-          BLUE: follow_descriptor_next = head_descriptors[2];
-          ALPHA: follow_descriptor_next = head_descriptors[3];
-          default: follow_descriptor_next = head_descriptors[0];
+          RED: follow_descriptor_next = next_descriptors[1];
+          BLUE: follow_descriptor_next = next_descriptors[2];
+          ALPHA: follow_descriptor_next = next_descriptors[3];
+          default: follow_descriptor_next = next_descriptors[0];
         endcase
       end
       RED: begin
@@ -724,6 +783,7 @@ module prefix_decoder #(
   // follows one cycle later flushes it with the rest.
   assign token_push = work & completes & (step != FIRST) & ~copy_overflow;
   assign group_pop = work & completes & use_groups & ~finishing;
+  assign group_pop_two = copy_two;
 
   always_comb begin
     push_kind = 2'd0;
@@ -750,6 +810,8 @@ module prefix_decoder #(
       copy_error <= 1'b0;
       restart <= 1'b0;
       second_read <= 1'b0;
+      copy_fit <= 1'b0;
+      copy_two <= 1'b0;
     end else begin
       image_done <= 1'b0;
       copy_error <= 1'b0;
@@ -765,6 +827,9 @@ module prefix_decoder #(
         entry_valid <= 1'b0;
         remaining <= pixel_count;
         current_group <= 4'd0;
+        distance_descriptor <= descriptors[0][4];
+        copy_fit <= 1'b0;
+        copy_two <= 1'b0;
       end else if (step_valid) begin
         entry_valid <= issue;
         if (issue) begin
@@ -790,11 +855,20 @@ module prefix_decoder #(
               red_value <= red_trivial;
               blue_value <= blue_trivial;
               copy_length <= length_value[12:0];
+              copy_group <= ~use_groups ? 4'd0 : (entry_symbol[0] ? second_group : head_group);
+              jump_descriptor <= jump_descriptor_next;
+              copy_fit <= copy_fit_next;
+              copy_two <= copy_fit_next & entry_symbol[0];
+              // A fast length that does not fit restarts the queue itself
+              if (fast_length) begin
+                restart <= use_groups & ~copy_fit_next;
+                restart_skip <= length_skip;
+              end
               // after a skipped length field, a one-symbol distance code's
               // extra bits come next
               if (fast_length) begin
-                prefix <= descriptors[0][4][5:0];
-                extra_count <= extra_of(descriptors[0][4][5:0]);
+                prefix <= distance_descriptor[5:0];
+                extra_count <= extra_of(distance_descriptor[5:0]);
               end else begin
                 prefix <= {1'b0, symbol[4:0]};
                 extra_count <= extra_of({1'b0, symbol[4:0]});
@@ -805,6 +879,10 @@ module prefix_decoder #(
             DIST: begin
               prefix <= distance_prefix;
               extra_count <= extra_of(distance_prefix);
+              copy_fit <= 1'b0;
+              copy_two <= 1'b0;
+              // a fitting copy whose distance takes its step restarts there
+              restart <= copy_fit & ~fast_distance;
             end
             default: begin
             end
@@ -815,7 +893,9 @@ module prefix_decoder #(
             entry_valid <= 1'b0;
           end else if (completes) begin
             if (use_groups) begin
-              current_group <= head_group;
+              current_group <= (step == DIST) ? copy_group : head_group;
+              distance_descriptor <= (step == DIST) ? descriptors[copy_group[GROUP_BITS-1:0]][4] :
+                                                      descriptors[head_group[GROUP_BITS-1:0]][4];
             end
             if (step != FIRST) begin
               remaining <= remaining - (copy_step ? 26'(copy_length) : 26'd1);
@@ -828,7 +908,7 @@ module prefix_decoder #(
 
           step <= next_step;
           if (select_green) begin
-            code_descriptor <= green_descriptor;
+            code_descriptor <= (step == DIST) ? jump_descriptor : green_descriptor;
           end else if ((step == GREEN) && (next_step == DIST)) begin
             code_descriptor <= current_descriptors[4];
           end else begin
@@ -838,6 +918,14 @@ module prefix_decoder #(
           follow_descriptor <= follow_descriptor_next;
         end
       end
+    end
+  end
+
+  // The current group's distance code is kept in a register for the length's
+  // next read
+  always_ff @(posedge clk) begin
+    if (rst_n && step_valid && !start && !stop) begin
+      assert (distance_descriptor == descriptors[current_group[GROUP_BITS-1:0]][4]);
     end
   end
 
