@@ -34,9 +34,11 @@ module group_tracker_tb;
   logic [3:0]   block_bits;
   logic [9:0]   row_blocks;
   logic         pop;
+  logic         pop_two;
   logic         restart;
   logic [12:0]  skip;
   logic [3:0]   head_group;
+  logic [3:0]   second_group;
   logic [3:0]   count;
   logic         complete;
   logic         group_req;
@@ -54,9 +56,11 @@ module group_tracker_tb;
     .block_bits  (block_bits),
     .row_blocks  (row_blocks),
     .pop         (pop),
+    .pop_two     (pop_two),
     .restart     (restart),
     .skip        (skip),
     .head_group  (head_group),
+    .second_group (second_group),
     .count       (count),
     .complete    (complete),
     .group_req   (group_req),
@@ -121,6 +125,7 @@ module group_tracker_tb;
     C_STEP_ENTRY,
     C_LEN_EXTRA,
     C_DIST,
+    C_FAST_DIST,
     C_DIST_EXTRA,
     C_DONE
   } consumer_t;
@@ -140,12 +145,27 @@ module group_tracker_tb;
   logic groups_ok;
   assign groups_ok = (count >= 4'd3) || complete;
 
+  // A one- or two-pixel copy takes the fast distance when the decoder's fit
+  // holds: its groups and the next pixel's are queued, or every group left,
+  // and a copy of two crosses at most one row. Its pop then takes two groups.
+  logic fast_length;
+  logic fast_distance;
+  logic copy_fits;
+  logic two_armed;
+
+  assign fast_length = (r2[6:5] != 2'd0);
+  assign fast_distance = (r0[5:3] != 3'd0);
+  assign copy_fits = ((copy_length == 1) && (count >= 4'd2 || (complete && count >= 4'd1))) ||
+                     ((copy_length == 2) && (count >= 4'd3 || (complete && count >= 4'd2)) && image_width > 1);
+  assign pop_two = two_armed;
+
   // decisions of this cycle
   logic issue_now;
   logic late_done;
   logic checked_done;
   logic dist_extra_done;
   logic first_done;
+  logic fast_done;
 
   always_comb begin
     pop = 1'b0;
@@ -153,6 +173,7 @@ module group_tracker_tb;
     late_done = 1'b0;
     checked_done = 1'b0;
     dist_extra_done = 1'b0;
+    fast_done = 1'b0;
     issue_now = 1'b0;
     case (phase)
       C_FIRST: begin
@@ -184,6 +205,12 @@ module group_tracker_tb;
           pop = (current + copy_length != pixels);
         end
       end
+      C_FAST_DIST: begin
+        if (wait_cycles == 0 && fast_distance) begin
+          fast_done = 1'b1;
+          pop = (current + copy_length != pixels);
+        end
+      end
       default: begin
       end
     endcase
@@ -203,6 +230,7 @@ module group_tracker_tb;
   longint unsigned total_cycles;
   longint unsigned total_pops;
   longint unsigned total_restarts;
+  longint unsigned fast_copies;
   longint unsigned drops;
   longint unsigned last_progress;
   int unsigned restart_cycle;
@@ -244,6 +272,10 @@ module group_tracker_tb;
       end
       if (pop && count == 0) begin
         fail("pop with an empty queue");
+      end
+      if (pop && pop_two && (count < 2 || head + 1 >= pixels || second_group != 4'(group_of(head + 1)))) begin
+        fail($sformatf("pop of two sees group %0d, pixel %0d has %0d (count %0d)", second_group, head + 1,
+                       group_of(head + 1), count));
       end
       if (cycles - last_progress > 20000) begin
         fail("no progress");
@@ -338,7 +370,7 @@ module group_tracker_tb;
     end
 
     if (pop) begin
-      head <= head + 1;
+      head <= head + (pop_two ? 2 : 1);
       total_pops <= total_pops + 1;
       last_progress <= cycles;
     end
@@ -357,6 +389,11 @@ module group_tracker_tb;
       C_ENTRY: begin
         if (wait_cycles != 0) begin
           wait_cycles <= wait_cycles - 1;
+        end else if (copy_length > 0 && fast_length && copy_fits) begin
+          two_armed <= (copy_length == 2);
+          fast_copies <= fast_copies + 1;
+          phase <= C_FAST_DIST;
+          wait_cycles <= stall();
         end else if (copy_length > 0) begin
           phase <= C_LEN_EXTRA;
           wait_cycles <= stall();
@@ -455,6 +492,41 @@ module group_tracker_tb;
         if (wait_cycles != 0) begin
           wait_cycles <= wait_cycles - 1;
         end else begin
+          phase <= C_DIST_EXTRA;
+        end
+      end
+
+      // distance symbol of a copy that fits, or its step when the window is short
+      C_FAST_DIST: begin
+        if (wait_cycles != 0) begin
+          wait_cycles <= wait_cycles - 1;
+        end else if (fast_done) begin
+          two_armed <= 1'b0;
+          if (measuring) begin
+            copy_cycles <= copy_cycles + (cycles - last_done);
+            copy_pixels <= copy_pixels + copy_length;
+          end
+          measuring <= (current + copy_length != pixels);
+          last_done <= cycles;
+          if (current + copy_length == pixels) begin
+            phase <= C_DONE;
+          end else begin
+            current <= current + copy_length;
+            if (issue_now) begin
+              wait_cycles <= (r2[3:0] == 0) ? 1 : 0;
+              token = choose_token(current + copy_length); copy_length <= token.length; steps_left <= token.steps;
+              phase <= C_ENTRY;
+            end else begin
+              phase <= C_WAIT_ISSUE;
+            end
+          end
+        end else begin
+          two_armed <= 1'b0;
+          restart <= 1'b1;
+          skip <= 13'(copy_length - 1);
+          head <= current + copy_length;
+          total_restarts <= total_restarts + 1;
+          last_progress <= cycles;
           phase <= C_DIST_EXTRA;
         end
       end
@@ -631,6 +703,8 @@ module group_tracker_tb;
     cycles = 0;
     total_pops = 0;
     total_restarts = 0;
+    fast_copies = 0;
+    two_armed = 1'b0;
     drops = 0;
     awaiting_groups = 1'b0;
     copy_cycles = 0;
@@ -676,6 +750,7 @@ module group_tracker_tb;
       end
       stop <= 1'b1;
       phase <= C_IDLE;
+      two_armed <= 1'b0;
       awaiting_groups <= 1'b0;
       @(posedge clk);
       stop <= 1'b0;
@@ -684,8 +759,8 @@ module group_tracker_tb;
     end
 
     $display("copy cycles %0d pixels %0d rate %f", copy_cycles, copy_pixels, real'(copy_pixels) / real'(copy_cycles));
-    $display("seed %0d: %0d images, %0d cycles, %0d pops, %0d restarts (%0d drops), %0d errors",
-             seed, images, cycles, total_pops, total_restarts, drops, errors);
+    $display("seed %0d: %0d images, %0d cycles, %0d pops, %0d restarts (%0d drops), %0d fast copies, %0d errors",
+             seed, images, cycles, total_pops, total_restarts, drops, fast_copies, errors);
     for (int k = 0; k < 4; k++) begin
       string line;
       line = $sformatf("restart kind %0d, cycles to groups ok:", k);
