@@ -44,7 +44,7 @@ ci:
 	$(MAKE) early
 
 # ------------------------------------------------------------------------------
-# Copy and hit rate with an entropy image (a listed miss, so this target fails)
+# Copy and hit rate with an entropy image
 # ------------------------------------------------------------------------------
 
 RATE_WORK    = build/entropy_rate

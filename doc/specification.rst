@@ -486,10 +486,12 @@ of each token as built, which section 10 uses.
                                 cannot skip its extra bits (below), and 1 more
                                 for a distance code of one symbol after such a
                                 length symbol
-   copy with an entropy image   4 (length symbol, length extra-bit step,
-                                distance symbol, distance extra-bit step) when
-                                the queued groups cover the copy, at least 6
-                                when the group queue is refilled (section 6.2)
+   copy with an entropy image   2 as above for a one- or two-pixel copy that
+                                fits the group queue (section 6.2), otherwise
+                                3 (length symbol, distance symbol, distance
+                                extra-bit step) when the queued groups cover
+                                the copy, and at least 5 when the queue is
+                                refilled
    second-level read            1 more
    ===========================  ==================================================
 
@@ -497,19 +499,21 @@ A length or distance entry also holds its total, the code length plus the extra
 bits of its prefix, in bits 10:9 and 7:5, and a distance entry keeps bit 5 of
 its prefix in bit 11. The table builder writes a total of 15 or less, and 0
 for a larger one, and reports the longest total written for each length and
-distance code. When such an entry arrives, the bit window is shifted by the
-total, and the next address is selected by the total among 16 candidates for
-starts of 0 to 15 bits, as many as for the code length. The candidates are
-formed from registers for the distance code of group 0 after a length symbol
-and for its green code after a distance symbol. The copy length is registered
+distance code. The prefix decoder keeps the longest over the groups of the
+image. When such an entry arrives, the bit window is shifted by the total, and
+the next address is selected by the total among 16 candidates for starts of 0
+to 15 bits, as many as for the code length. The candidates are formed from
+two descriptor registers: the current group's distance code after a length
+symbol, and after a distance symbol the green code of the pixel after the
+copy, which the length entry loads. The copy length is registered
 in the symbol's cycle and the distance is formed in the token's pending stage,
 so the extra bits never enter the loop. An entry with a total of 0 still
 starts the read at its total's address, and that read is dropped, so the zero
 test reaches registers only. A symbol takes a step for its extra bits instead
 in three cases:
 
-* The image has an entropy image. The group queue moves past the copy during
-  the length's step.
+* The image has an entropy image and the copy does not fit the group queue
+  (below). Only the distance symbol takes the step.
 * The total is over 15, as for long copies and far distances with long codes.
 * At the start of the entry's cycle, the window holds fewer bits than the
   longest total of the symbol's code plus 15, and the input has not ended.
@@ -521,19 +525,36 @@ entropy-image word that it holds, and reads the next word from
 cycles. The queue's room does not count the pop of the same cycle, which
 arrives late from the table entry, so the queue settles at seven groups. A
 step that needs the group of the next pixel waits until the queue holds three
-groups or every group of the image is queued. The length's extra-bit step
-moves the queue past the copy. When the copy is shorter than the queue's
-content and the pixel after it lies in the current row or the next, the queue
-drops as many groups and the producer carries on. Otherwise the producer is
-moved to the pixel after the copy, in the same cycle when that pixel lies in
-the current row or the next and a row a cycle further on, finds its block in
-the following cycle, and refills the queue. A copy costs 4 cycles when its
-groups are dropped. A refill adds 2 cycles when the new block is in the held
-word, 3 more for each word read, and one for each row passed a cycle at a
-time. A run of copies of three pixels or more therefore takes the cycles of
-table 7 for copies without an entropy image, and one of four pixels or more
-keeps the back end busy. In an image narrower than eight pixels most copies
-pass more than one row and refill the queue.
+groups or every group of the image is queued.
+
+The queue's head holds the group of the pixel after the current one, so the
+pixel after a one-pixel copy has the head's group and the pixel after a
+two-pixel copy the next one. A one-pixel copy fits the queue when the queue
+holds two groups, and a two-pixel copy in an image at least two pixels wide
+when it holds three, or in either case when every group left in the image is
+queued. A copy whose distance code has one symbol does not fit. Both fits are
+formed from registers before the length entry arrives. The length entry then
+loads registers only: the chosen group, its green descriptor, the fit and a
+pop of two groups for a two-pixel copy. The distance entry of a copy that fits
+reads that green code at its total's address, and its pop takes one or two
+groups while the producer goes on pushing. Such a copy costs 2 cycles, like a
+copy without an entropy image.
+
+Any other copy moves the queue past itself in the cycle after its length
+symbol, or after its distance symbol when that symbol takes its step, and the
+distance extra-bit step waits for the queue. When the copy is shorter than the
+queue's content and the pixel after it lies in the current row or the next,
+the queue drops as many groups and the producer carries on. Otherwise the
+producer is moved to the pixel after the copy, in the same cycle when that
+pixel lies in the current row or the next and a row a cycle further on, finds
+its block in the following cycle, and refills the queue. A copy costs 3
+cycles when its groups are dropped, and 4 after a length step. A refill adds
+2 cycles when the new block is in the held word, 3 more for each word read,
+and one for each row passed a cycle at a time. Back-to-back copies of one and
+two pixels therefore take the 2 cycles of a copy without an entropy image,
+and a run of copies of three pixels or more keeps the back end busy. In an
+image narrower than eight pixels most copies pass more than one row and
+refill the queue.
 
 The bit reader inserts a 64-bit beat only while its register holds fewer than
 64 bits. At the full input rate the window then holds at least 33 bits at the
@@ -862,16 +883,17 @@ one-pixel copies therefore reach 0.5 pixels a cycle. Copies and runs of cache
 hits reach one pixel a cycle by that reading except in five cases, which are
 open misses of the requirements:
 
-* In an image with an entropy image a copy keeps its two extra-bit steps and
-  costs at least 4 front-end cycles (table 7), against the 2 of a one-pixel
-  copy and 3 of a two-pixel copy. In the ``copy_rate`` run, stretches of
-  back-to-back one- and two-pixel copies there take 1.9531 times those
-  cycles. In images narrower than eight pixels most copies refill the group
-  queue, and back-to-back copies of three pixels in a one-pixel-wide image
-  take about 12 cycles each. Longer copies and runs of cache hits keep the
-  back end busy in wider images. The ``copy_rate`` run reads 1.0000 pixels a
-  cycle over the copies and hits of its four-group file and a worst stretch
-  cost of 0.9845, the same as for its tokens without an entropy image.
+* In an image with an entropy image a copy that does not fit the group queue
+  takes a step for its distance extra bits and costs at least 3 front-end
+  cycles (table 7). In images narrower than eight pixels most copies refill
+  the queue, and back-to-back copies of three pixels in a one-pixel-wide
+  image take about 11 cycles each, one less than with a length step. In
+  wider images one- and two-pixel copies fit and take the 2 cycles of table
+  7, and longer copies and runs of cache hits keep the back end busy. The
+  ``copy_rate`` run reads 0.9844 for stretches of back-to-back one- and
+  two-pixel copies there, and 1.0000 pixels a cycle with a worst stretch cost
+  of 0.9845 over the copies and hits of its four-group file, the same as for
+  its tokens without an entropy image.
 * A length or distance symbol with a total over 15, or whose window is short
   of its code's longest total and 15 bits, takes a step for its extra bits
   (section 6.2).
@@ -885,10 +907,11 @@ open misses of the requirements:
 
 The cache-hit case is shown by ``copy_pixels_per_cycle`` in the workload run
 (0.9168, with ``wl_swatches_64x64``), judged as a goal at sign-off and listed
-open there. Back-to-back one- and two-pixel copies in an image without an
-entropy image, whose length and distance symbols have totals of 15 or less,
-take the two cycles a copy of table 7, which ``short_copy_cost``
-in the copies run checks as a goal at sign-off (0.9844).
+open there. Back-to-back one- and two-pixel copies, whose length and distance symbols
+have totals of 15 or less, take the two cycles a copy of table 7, which
+``short_copy_cost`` in the copies run checks as a goal at sign-off (0.9844)
+for an image without an entropy image, and ``entropy_short_copy_cost`` in the
+``copy_rate`` run for one with an entropy image (0.9844).
 
 9 Resets
 ========
