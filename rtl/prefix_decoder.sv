@@ -336,13 +336,9 @@ module prefix_decoder #(
   // Short copies with an entropy image
   // ---------------------------------------------------------------------------
 
-  // The queue holds the groups of the pixels after the current one, so a copy
-  // of one pixel continues with the head's group and a copy of two with the
-  // next one. Whether each fits is known from registers before the length
-  // entry arrives: its groups are queued with one more for the pixel after,
-  // or every group is, and a copy of two crosses at most one row. The entry
-  // then only loads registers for the distance's cycle: the group and green
-  // code after the copy, the fit and the two-group pop.
+  // A one-pixel copy goes on with the head's group and a two-pixel copy with
+  // the next one. Both fits come from registers, so the length entry only
+  // loads registers for the distance's cycle and stays out of the address.
   logic        fit_one;
   logic        fit_two;
   logic        copy_one_entry;
@@ -573,9 +569,9 @@ module prefix_decoder #(
 
   // A length entry is followed by the current group's distance code and a
   // distance entry by the green code after the copy, both held in registers,
-  // at the entry's total. Starts reach
-  // SHORT_TOTAL bits, so these candidates read the whole window, which is
-  // never shifted for extra bits while an entry arrives.
+  // at the entry's total. Starts reach SHORT_TOTAL bits, so these candidates
+  // read the whole window, which is never shifted for extra bits while an
+  // entry arrives.
   logic [45:0]                         far_reversed;
   logic [18:0]                         total_descriptor;
   logic [45:0]                         total_aligned;
