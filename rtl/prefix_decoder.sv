@@ -237,6 +237,7 @@ module prefix_decoder #(
   logic                  pending_valid;
   logic [1:0]            pending_kind;
   logic [34:0]           pending_payload;
+  logic [4:0][18:0]      head_descriptors;
   logic [18:0]           distance_descriptor;
   logic [18:0]           jump_descriptor;
   logic [3:0]            copy_group;
@@ -367,7 +368,6 @@ module prefix_decoder #(
   logic        finishing;
   logic        select_green;
   logic [18:0] green_descriptor;
-  logic [4:0][18:0] head_descriptors;
   logic [18:0] other_descriptor;
   logic        issue;
   logic        copy_step;
