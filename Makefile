@@ -39,6 +39,9 @@ early:
 
 ci:
 	$(MAKE) test-model
+	$(MAKE) entropy-rate
+	$(MAKE) tracker-sim
+	$(MAKE) mbist-races
 	$(MAKE) mutants FLOW_CORES=8
 	$(MAKE) flow-place FLOW_CORES=8
 	$(MAKE) early

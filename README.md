@@ -204,8 +204,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests against libwebp, `signoff run --only
-lock,design,bench,coverage,mutants`, the flow through detailed placement
+It runs the model's tests against libwebp, `make entropy-rate`, `make
+tracker-sim` and `make mbist-races` on the RTL (about 5 minutes together),
+`signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement
 (with scan chains) followed by the floorplan check, and `signoff run --early`
 on the placed database. It takes about 50 to 60 minutes on 8 cores (62 minutes in a clean clone of
 fd85a3a, beside a flow run).
