@@ -923,3 +923,206 @@ cycles, against 2 and 3 in table 7, and ``make entropy-rate`` fails on them
 (``entropy_short_copy_cost`` 1.9531 on commit d92bbee). The fast length and
 distance paths would need the group of the pixel after the copy in the
 distance symbol's own cycle, so they stay off in such images.
+
+10 Review of the short-copy change
+==================================
+
+The change lets a one- or two-pixel copy in an image with an entropy image
+take the fast length and distance paths when it fits the group queue
+(Specification, section 6.2). Whether it fits is formed from registers before
+the length entry arrives. The length entry loads the group and green
+descriptor of the pixel after the copy, the fit and a pop of two groups, and
+the distance entry reads that green code and pops one or two groups. Any other
+copy restarts the queue from its length entry and no longer takes the
+length's extra-bit step. The longest length and distance totals are kept over
+every group of the image and start again with group 0's code. The RTL is
+commit 0bb391c with ac95934, the specification fefd8f8 and the tracker
+testbench 465833c, reviewed together at 520ddb0 against the base 70307c8.
+
+The review worked cases through the change and ran them on the RTL. The bench
+was built with Verilator and assertions on, which includes the new check of
+the held distance descriptor, and its ``copy_rate``, ``copies``, ``workload``,
+``codes``, ``transforms``, ``cache``, ``errors``, ``stalls`` and ``resets``
+runs passed, as did ``make tracker-sim``, ``make mbist-races`` and ``make
+four-state``. In 79 further runs of the bench, 1,343 random files took the
+place of listed cases, decoded at the full input rate and with the input gaps,
+output stalls, starved and one-beat inputs of the ``stalls`` run. They have
+up to eight groups in 4- to 16-pixel blocks, widths of 1 to 130 pixels, and
+mostly one- and two-pixel copies, with long codes in some groups and
+one-symbol distance codes in others. Fifteen directed files added narrow
+images, copies at and past the image end and short copies on second-level
+length and distance entries. Each file was compared with the reference
+decoder before the run, and the bench checked the pixels against the model.
+The cycle budgets of the listed names were not judged for these files. A
+probe bound into the bench counted the new paths and timed each token. The
+files and the probe were kept outside the repository. Table 9 gives the
+counts over the runs that passed.
+
+.. table:: Table 9. New paths reached by the review's files
+
+   ==============================================  ===========
+   Path                                            Count
+   ==============================================  ===========
+   fitting one-pixel copies                        237,600
+   fitting two-pixel copies                        198,698
+   pops of two                                     195,862
+   pops of two across a row end                    71,363
+   pops of two during a push                       13,413
+   fits with every group left queued               1,946
+   fits with exactly two groups queued             437
+   fits within four cycles of a restart            51,743
+   fits on a second-level length entry             45,226
+   fits on a second-level distance entry           2,414
+   fitting copies whose distance took its step     5,954
+   fast lengths that restart the queue             201,348
+   ==============================================  ===========
+
+Every file decoded bit-exact with no assertion failing, except the cases of
+findings S1 and S2, which fail in the same way on the base where they were
+run. The ``copy_rate`` run gave the figures of record T10 (0.9844, 1.0000 and
+0.9845), and the workload run took 56,180 cycles. Table 10 gives the
+findings.
+
+.. list-table:: Table 10. Findings on the short-copy change
+   :header-rows: 1
+   :widths: 5 36 10 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - S1
+     - Also in the base design. ``groups_unused`` (a 1 x 1 entropy image
+       holding group 5), with each beat offered 100 cycles after the last
+       was taken as in the trickle part of ``+test=stalls``, is decoded
+       with group 0's five codes alone and fails from its first pixel
+       (55704862 against 9a3d6f1a). The back end accepts the entropy
+       image's last token in cycle T. ``tokens_empty`` rises in T + 1,
+       while ``back_idle``, a register, still shows the idle back end of
+       cycle T, so ``GROUP_CHECK`` takes ``entropy_max`` before the pixel
+       reaches the sub-image store. In a random 3 x 16 file with group 3
+       the count was taken 9 cycles before ``entropy_max`` read 3. Any file
+       whose last entropy-image token carries its largest group and meets
+       an idle back end is exposed. The check for code 3 uses the same
+       test, so a 32 x 16 file whose one block holds group 8 ends with
+       code 0 and 512 pixels instead of code 3 under the same input.
+     - Fault
+     - Not fixed in this change. ``GROUP_CHECK`` must wait for an idle that
+       the back end forms after the token queue has drained, for example by
+       holding ``tokens_empty`` a cycle longer. ``CODES_WAIT`` uses the
+       same test and needs the same check
+     - ``+test=stalls`` with ``groups_unused``, or the review's group-8
+       file, in the trickle list fails on 520ddb0 (``groups_unused`` also on
+       70307c8); no listed case has an entropy image there
+   * - S2
+     - Also in the base design. A 16 x 8 image with four groups in 4-pixel
+       blocks ends with a two-pixel copy at its last pixel. The copy does
+       not fit, and its distance extra-bit step completes with
+       ``copy_overflow``. ``finishing`` is low, because ``remaining`` (1)
+       differs from the copy length (2), so ``group_pop`` rises with an
+       empty queue and the tracker's assertion against a pop of an empty
+       queue fails in that cycle. Without assertions the decode stops with
+       code 7, as the model does, and the next start clears the queue.
+     - Minor
+     - Leave ``copy_overflow`` out of ``group_pop``. A copy that fits cannot
+       overflow (S3), so the fast path does not meet it
+     - The review's file, bench with assertions on; ``bad_copy_past_end``
+       has no entropy image
+   * - S3
+     - The specification, section 6.2, says that a copy fits when every
+       group left in the image is queued. The fit also needs the group of
+       the pixel after the copy, so the last copy of an image never fits. A
+       one-pixel copy at the last pixel and a two-pixel copy over the last
+       two took 4 cycles in a 16 x 8 file (restart and distance step),
+       where a two-pixel copy with two groups left took 2.
+     - Documentation
+     - Specification, section 6.2, to say that the pixel after the copy
+       must lie in the image. It costs 2 cycles an image, so no rate changes
+     - The review's 16 x 8 and 2 x 40 files
+   * - S4
+     - The listed bench reaches the new paths only through the two
+       132-pixel-wide files of the ``copy_rate`` run: 880 fitting copies, no
+       fit with exactly two groups and 8 pops of two across a row end. No
+       listed file has a fitting copy whose distance takes its step (the
+       restart from the distance symbol), a fit on a second-level entry, or
+       a fit in an image one or two pixels wide. The ``codes``, ``stalls``
+       and ``workload`` runs have 0, 0 and 1 fitting copies, so a fault in
+       those paths would pass the bench and mutants there could survive.
+     - Risk
+     - Add files with short copies in 1- and 2-pixel-wide images with an
+       entropy image, and on long length and distance codes, to the
+       ``codes`` and ``starved`` lists
+     - The review's files (table 9); none is in the repository
+
+Table 11 lists the cases that were worked without finding a fault, with what
+was run for each or whether it was only reasoned.
+
+.. list-table:: Table 11. Cases without a fault
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - Run or reasoning
+     - Result
+   * - Two-pixel copy that wraps a row end in an image two pixels wide
+     - 2 x 40 and 2 x 300 files and random widths 2 to 130 (71,363 pops of
+       two across a row end); ``make tracker-sim``, 12 seeds
+     - Bit-exact, 2 cycles a copy in the 2 x 40 file
+   * - One-pixel-wide image
+     - 1 x 3,000 file: one-pixel copies fit, two-pixel copies do not
+     - 2, 3 and 11 cycles for copies of 1, 2 and 3 pixels, as the
+       specification states in section 8.4
+   * - Fit with every group left queued, copies at the image end
+     - 1,946 such fits in the random files; directed files ending in one-
+       and two-pixel copies
+     - Bit-exact; cycles in S3
+   * - Copy whose next pixel lies past the image end, copy overflow
+     - Directed files ending in a two-pixel copy, a one- and a two-pixel
+       copy, and a 300-pixel copy, each running past the end
+     - Code 7, as the model gives; assertion in S2
+   * - One-pixel copy with exactly two groups queued while the producer
+       pushes
+     - 437 fits with two groups, 29 with a push in the pop's cycle;
+       ``make tracker-sim``
+     - Bit-exact
+   * - Fit just after a restart or relocation
+     - 51,743 fits within four cycles of a restart. Reasoned: ``count``
+       reads 0 during a restart and a pending restart, and ``fifo_count`` is
+       0 while relocating, so no fit sees a stale count. A restart cannot
+       meet a length entry, since the step before it waits for three groups
+     - Bit-exact
+   * - Descriptors of the group after the copy not yet written
+     - Reasoned: the parser writes all codes of groups 0 to
+       ``group_total`` - 1 in order before the image token, the decoder
+       starts after it, and the copy's group comes from the queue
+     - No case exists
+   * - Longest totals over groups, restart on group 0, sub-images
+     - Reasoned: the parser writes group 0's green and distance codes first
+       in every image, and transform, entropy and cache sub-images have
+       group 0 alone. Random files with long codes in half the groups, at
+       full rate and starved (5,954 fitting copies with a distance step)
+     - Bit-exact
+   * - Distance code of one symbol
+     - 132 x 64 file with one distance symbol a group
+     - No fit; 3 cycles (fast length, step that waits a cycle for the
+       restart)
+   * - Length or distance symbol on a second-level entry
+     - 45,226 and 2,414 fits, the latter with 16 x 60, 2 x 300 and 65 x 20
+       files at full rate and starved
+     - Bit-exact; the fit is taken on the second read
+   * - ``remaining``, ``last_pixel``, ``finishing``
+     - Reasoned: the fast distance issues only while ``remaining`` exceeds
+       the copy length, and a fit implies a pixel after the copy, so a fast
+       distance cannot end an image or overflow
+     - No case exists
+   * - Cycles against the specification's table 7
+     - 132 x 64 file, back-to-back runs of copies of 1 to 9 pixels: fitting
+       copies 2 cycles, copies of 3 and 4 pixels dropped in 3, longer ones
+       paced by the back end at a pixel a cycle
+     - As stated
+   * - MBIST and error paths
+     - ``make mbist-races``, ``errors`` and ``resets`` runs. Reasoned: a
+       stop between a fitting length and its distance leaves ``copy_fit``
+       and ``copy_two`` set, and the next start clears both before any pop
+     - Pass
