@@ -750,6 +750,8 @@ def group_cases():
     add("groups_16", "directed", "sixteen code groups", grouped(16))
     add("groups_unused", "directed", "one 512x512 block using group 5, groups 0 to 4 unused",
         encode(pixels, 32, 16, [], ImageOptions(entropy_bits=9, groups=lambda x, y: 5)))
+    add("groups_9_one_block", "directed", "one 512x512 block using group 8, one group too many",
+        encode(pixels, 32, 16, [], ImageOptions(entropy_bits=9, groups=lambda x, y: 8)))
     add("groups_mixed_blocks", "directed",
         "entropy 4x4 blocks, predictor 8x8, cross-color 16x16",
         grouped(4, bits=2, transforms=[

@@ -333,6 +333,22 @@ module header_parser
 
   assign transform_kind = field[1:0];
 
+  // back_idle is registered, so in the cycle after the back end takes the
+  // last token it still shows the idle state from before that token. The
+  // waits also require the queue to have been empty one cycle earlier.
+  logic tokens_were_empty;
+  logic back_drained;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tokens_were_empty <= 1'b0;
+    end else begin
+      tokens_were_empty <= tokens_empty;
+    end
+  end
+
+  assign back_drained = back_idle & tokens_empty & tokens_were_empty;
+
   always_comb begin
     fail = 1'b0;
     fail_code = ERROR_NONE;
@@ -361,7 +377,7 @@ module header_parser
       end else if (state == MULTIPLY && multiplier == 15'd0 && image_kind != DEST_MAIN && product > 27'd4096) begin
         fail = 1'b1;
         fail_code = ERROR_SUBIMAGE;
-      end else if (state == GROUP_CHECK && back_idle && tokens_empty && ({1'b0, entropy_max} >= 17'(GROUPS))) begin
+      end else if (state == GROUP_CHECK && back_drained && ({1'b0, entropy_max} >= 17'(GROUPS))) begin
         fail = 1'b1;
         fail_code = ERROR_GROUPS;
       end else if (code_error || build_malformed || copy_error) begin
@@ -646,7 +662,7 @@ module header_parser
 
           // group count from the entropy image
           GROUP_CHECK: begin
-            if (back_idle && tokens_empty) begin
+            if (back_drained) begin
               group_total <= 5'(entropy_max) + 5'd1;
               image_kind <= DEST_MAIN;
               cache_bits <= main_cache_bits;
@@ -660,7 +676,7 @@ module header_parser
 
           // staging is only free while the back end is idle
           CODES_WAIT: begin
-            if (back_idle && tokens_empty) begin
+            if (back_drained) begin
               pool_clear <= 1'b1;
               code_group <= 4'd0;
               code_kind <= 3'd0;

@@ -983,7 +983,8 @@ module skiff_wld_tb;
         "code_normal_runs", "code_normal_plain", "groups_8", "code_15bit", "pool_cache11",
         "code_simple_wide", "bad_symbol_count", "bad_run_past_alphabet"};
       "trickle": cases = '{
-        "xf_order_all_four", "xf_order_p_ci", "code_15bit"};
+        "xf_order_all_four", "xf_order_p_ci", "code_15bit", "groups_9_one_block",
+        "groups_unused"};
       default: cases = '{};
     endcase
   endfunction
