@@ -1340,6 +1340,26 @@ def malformed_cases():
     add("bad_copy_past_end", "directed", "copy of 6 pixels from pixel 60 of 64",
         encode(None, 8, 8, [], ImageOptions(tokens=tokens)))
 
+    # one- and two-pixel copies among literals, then a two-pixel copy from the last pixel
+    rng = np.random.default_rng(59)
+    width, height = 16, 8
+    colors = random_pixels(rng, 24, opaque=True)
+    tokens = [("literal", argb) for argb in colors[:4]]
+    position = len(tokens)
+    while position < width * height - 1:
+        if rng.random() < 0.4:
+            tokens.append(("literal", colors[int(rng.integers(24))]))
+            position += 1
+        else:
+            length = min(int(rng.integers(1, 3)), width * height - 1 - position)
+            tokens.append(("copy", length, writer.distance_code_for(length, width)))
+            position += length
+    tokens.append(("copy", 2, writer.distance_code_for(1, width)))
+    add("bad_copy_past_end_groups", "directed",
+        "two-pixel copy from the last pixel of 128, four code groups in 4x4 blocks",
+        encode(None, width, height, [], ImageOptions(tokens=tokens, entropy_bits=2,
+                                                     groups=lambda x, y: (x + 2 * y) % 4)))
+
 
 def truncated_cases():
     rng = np.random.default_rng(81)

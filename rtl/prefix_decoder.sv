@@ -778,7 +778,7 @@ module prefix_decoder #(
   // A token read past the last byte is still queued, and the stop that
   // follows one cycle later flushes it with the rest.
   assign token_push = work & completes & (step != FIRST) & ~copy_overflow;
-  assign group_pop = work & completes & use_groups & ~finishing;
+  assign group_pop = work & completes & use_groups & ~finishing & ~copy_overflow;
   assign group_pop_two = copy_two;
 
   always_comb begin

@@ -972,7 +972,8 @@ module skiff_wld_tb;
         "limit_entropy_blocks", "copy_distance_8193", "pool_overflow",
         "bad_transform_repeat", "bad_cache_bits12", "bad_cache_bits0", "bad_code_incomplete",
         "bad_code_oversubscribed", "bad_code_empty", "bad_symbol_count",
-        "bad_run_past_alphabet", "bad_copy_before_start", "bad_copy_past_end", "trunc_header",
+        "bad_run_past_alphabet", "bad_copy_before_start", "bad_copy_past_end",
+        "bad_copy_past_end_groups", "trunc_header",
         "trunc_codes", "trunc_data", "trunc_last_bits", "trunc_size_6", "trunc_size_8",
         "trunc_size_18", "trunc_size_20", "pool_exact_4", "pool_over_8", "pool_exact_8",
         "keep_hole", "keep_low_clear", "keep_partial", "keep_empty"};
