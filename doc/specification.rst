@@ -532,13 +532,16 @@ pixel after a one-pixel copy has the head's group and the pixel after a
 two-pixel copy the next one. A one-pixel copy fits the queue when the queue
 holds two groups, and a two-pixel copy in an image at least two pixels wide
 when it holds three, or in either case when every group left in the image is
-queued. A copy whose distance code has one symbol does not fit. Both fits are
-formed from registers before the length entry arrives. The length entry then
-loads registers only: the chosen group, its green descriptor, the fit and a
-pop of two groups for a two-pixel copy. The distance entry of a copy that fits
-reads that green code at its total's address, and its pop takes one or two
-groups while the producer goes on pushing. Such a copy costs 2 cycles, like a
-copy without an entropy image.
+queued and the pixel after the copy lies in the image. The fit needs the group
+of that pixel, so the last copy of an image, which ends on its last pixel,
+never fits. A one- or two-pixel copy there costs 4 cycles instead of 2, which
+adds at most 2 cycles to an image. A copy whose distance code has one symbol
+does not fit. Both fits are formed from registers before the length entry
+arrives. The length entry then loads registers only: the chosen group, its
+green descriptor, the fit and a pop of two groups for a two-pixel copy. The
+distance entry of a copy that fits reads that green code at its total's
+address, and its pop takes one or two groups while the producer goes on
+pushing. Such a copy costs 2 cycles, like a copy without an entropy image.
 
 Any other copy moves the queue past itself in the cycle after its length
 symbol, or after its distance symbol when that symbol takes its step, and the
@@ -885,15 +888,15 @@ open misses of the requirements:
 
 * In an image with an entropy image a copy that does not fit the group queue
   takes a step for its distance extra bits and costs at least 3 front-end
-  cycles (table 7). In images narrower than eight pixels most copies refill
-  the queue, and back-to-back copies of three pixels in a one-pixel-wide
-  image take about 11 cycles each, one less than with a length step. In
-  wider images one- and two-pixel copies fit and take the 2 cycles of table
-  7, and longer copies and runs of cache hits keep the back end busy. The
-  ``copy_rate`` run reads 0.9844 for stretches of back-to-back one- and
-  two-pixel copies there, and 1.0000 pixels a cycle with a worst stretch cost
-  of 0.9845 over the copies and hits of its four-group file, the same as for
-  its tokens without an entropy image.
+  cycles (table 7). In images narrower than eight pixels most copies refill the
+  queue, and back-to-back copies of three pixels in a one-pixel-wide image take
+  about 11 cycles each, one less than with a length step. In wider images one-
+  and two-pixel copies fit and take the 2 cycles of table 7, except the last
+  copy of an image (section 6.2), and longer copies and runs of cache hits keep
+  the back end busy. The ``copy_rate`` run reads 0.9844 for stretches of
+  back-to-back one- and two-pixel copies there, and 1.0000 pixels a cycle with
+  a worst stretch cost of 0.9845 over the copies and hits of its four-group
+  file, the same as for its tokens without an entropy image.
 * A length or distance symbol with a total over 15, or whose window is short
   of its code's longest total and 15 bits, takes a step for its extra bits
   (section 6.2).
