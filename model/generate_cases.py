@@ -939,6 +939,79 @@ def rate_short_copy_cases():
         costs=costs)
 
 
+# Short copies in narrow images and on long codes, with an entropy image of four
+# groups in 4x4 blocks. Copies of one and two pixels at distances of one or two
+# pixels or a row make up most tokens. In the long-code file the even groups
+# weight 37 green literals and 32 distance symbols by Fibonacci numbers, so
+# their length and near-distance symbols get codes of 9 to 15 bits, which are
+# read from second-level tables, and totals over 15.
+def short_fit_file(rng, width, height, long_codes=False):
+    colors = random_pixels(rng, 24, opaque=True)
+    total = width * height
+    tokens = [("literal", argb) for argb in colors[:4]]
+    position = len(tokens)
+    while position < total:
+        draw = rng.random()
+        if draw < 0.3:
+            tokens.append(("literal", colors[int(rng.integers(24))]))
+            position += 1
+            continue
+        length = 1 if draw < 0.7 else 2 if draw < 0.95 else int(rng.integers(3, 7))
+        length = min(length, total - position)
+        distance = min(position, (1, 2, 3, width + 1)[int(rng.integers(4))])
+        tokens.append(("copy", length, writer.distance_code_for(distance, width)))
+        position += length
+
+    weights = None
+    if long_codes:
+        green = dict(zip(range(0, 256, 7), fibonacci_weights(37, 4)))
+        far = dict(zip(range(8, 40), fibonacci_weights(32, 4)))
+
+        def weights(group, index):
+            if group % 2:
+                return {}
+            return green if index == 0 else far if index == 4 else {}
+
+    return encode(None, width, height, [], ImageOptions(
+        tokens=tokens, entropy_bits=2, groups=lambda x, y: (x + y) % 4,
+        code=CodeOptions(limit=15 if long_codes else 8), extra_weights=weights))
+
+
+# Rows of 33 blocks of 4 pixels cross an entropy-image word of 32 blocks, in
+# block row r before block 32 - r. Each row ends a twelve-pixel copy four pixels
+# before that block, so the queue refills with the three groups left in the
+# word, the distance step pops one while the next word is read, and a one-pixel
+# copy finds exactly two groups queued.
+def two_queued_file(rng, width=132, height=16):
+    colors = random_pixels(rng, 24, opaque=True)
+    tokens = []
+    for y in range(height):
+        after = 4 * (32 - (y >> 2)) - 3
+        tokens += [("literal", colors[int(rng.integers(24))]) for _ in range(after - 12)]
+        tokens.append(("copy", 12, writer.distance_code_for(1 + (y & 1), width)))
+        tokens.append(("copy", 1, writer.distance_code_for(2 - (y & 1), width)))
+        tokens += [("literal", colors[int(rng.integers(24))]) for _ in range(width - after - 1)]
+    return encode(None, width, height, [], ImageOptions(
+        tokens=tokens, entropy_bits=2, groups=lambda x, y: (x + y) % 4,
+        code=CodeOptions(limit=8)))
+
+
+def short_fit_cases():
+    rng = np.random.default_rng(107)
+    add("groups_fit_width1", "directed",
+        "1x600, four code groups in 1x4 blocks, one- and two-pixel copies",
+        short_fit_file(rng, 1, 600))
+    add("groups_fit_width2", "directed",
+        "2x300, four code groups in 2x4 blocks, one- and two-pixel copies across row ends",
+        short_fit_file(rng, 2, 300))
+    add("groups_fit_long_codes", "directed",
+        "16x60, four code groups, short copies on second-level length and distance entries",
+        short_fit_file(rng, 16, 60, long_codes=True))
+    add("groups_fit_two_queued", "directed",
+        "132x16, four code groups, a one-pixel copy with two groups queued in every row",
+        two_queued_file(rng))
+
+
 # =============================================================================
 # Cache hits on long codes
 # =============================================================================
@@ -1524,6 +1597,7 @@ def main():
     group_cases()
     rate_cases()
     rate_short_copy_cases()
+    short_fit_cases()
     code_cases()
     pool_cases()
     limit_cases()

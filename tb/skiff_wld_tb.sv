@@ -965,7 +965,9 @@ module skiff_wld_tb;
         "groups_2", "groups_8", "groups_unused", "groups_mixed_blocks", "code_simple_narrow",
         "code_simple_wide", "code_all_single", "code_normal_plain", "code_normal_runs",
         "code_15bit", "code_12bit", "code_simple_dropped", "hdr_alpha_unused",
-        "limit_width_2048", "groups_wide_rows", "code_15bit_groups8", "code_sparse_lengths"};
+        "limit_width_2048", "groups_wide_rows", "code_15bit_groups8", "code_sparse_lengths",
+        "groups_fit_width1", "groups_fit_width2", "groups_fit_long_codes",
+        "groups_fit_two_queued"};
       "errors": cases = '{
         "fmt_riff", "fmt_webp", "fmt_signature", "fmt_version", "fmt_lossy",
         "limit_width_2049", "groups_9", "groups_16", "limit_predictor_blocks",
