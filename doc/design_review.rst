@@ -1008,13 +1008,17 @@ findings.
        test, so a 32 x 16 file whose one block holds group 8 ends with
        code 0 and 512 pixels instead of code 3 under the same input.
      - Fault
-     - Not fixed in this change. ``GROUP_CHECK`` must wait for an idle that
-       the back end forms after the token queue has drained, for example by
-       holding ``tokens_empty`` a cycle longer. ``CODES_WAIT`` uses the
-       same test and needs the same check
-     - ``+test=stalls`` with ``groups_unused``, or the review's group-8
-       file, in the trickle list fails on 520ddb0 (``groups_unused`` also on
-       70307c8); no listed case has an entropy image there
+     - Fixed in 99f540f. ``GROUP_CHECK``, its code 3 check and
+       ``CODES_WAIT`` wait for ``back_drained``, which also needs
+       ``tokens_were_empty``, the queue's empty flag of the cycle before, so
+       ``back_idle`` is formed after the back end has taken the last token.
+       ``WAIT_BACK`` is entered from ``IDLE`` with the queue long empty, and
+       ``HALT_WAIT`` starts four cycles after the stop has cleared it, so
+       neither changes
+     - ``groups_9_one_block`` (new, one block holding group 8, code 3) and
+       ``groups_unused`` in the trickle list of ``+test=stalls``. On
+       794884e the first ends with code 0 and the second fails at pixel 0
+       (55704862 against 9a3d6f1a). Both pass on 99f540f
    * - S2
      - Also in the base design. A 16 x 8 image with four groups in 4-pixel
        blocks ends with a two-pixel copy at its last pixel. The copy does
@@ -1025,10 +1029,12 @@ findings.
        queue fails in that cycle. Without assertions the decode stops with
        code 7, as the model does, and the next start clears the queue.
      - Minor
-     - Leave ``copy_overflow`` out of ``group_pop``. A copy that fits cannot
-       overflow (S3), so the fast path does not meet it
-     - The review's file, bench with assertions on; ``bad_copy_past_end``
-       has no entropy image
+     - Fixed in 99f2c7e. ``group_pop`` leaves out ``copy_overflow``, as
+       ``token_push`` does. A copy that fits cannot overflow (S3), so the
+       fast path does not meet it
+     - ``bad_copy_past_end_groups`` (new, 16 x 8, four groups, code 7) in
+       the ``errors`` run, with assertions on. The tracker's assertion
+       fails on 99f540f and the run passes on 99f2c7e
    * - S3
      - The specification, section 6.2, says that a copy fits when every
        group left in the image is queued. The fit also needs the group of
@@ -1037,8 +1043,10 @@ findings.
        two took 4 cycles in a 16 x 8 file (restart and distance step),
        where a two-pixel copy with two groups left took 2.
      - Documentation
-     - Specification, section 6.2, to say that the pixel after the copy
-       must lie in the image. It costs 2 cycles an image, so no rate changes
+     - Specification, sections 6.2 and 8.4, corrected in f5fb0c4: the
+       pixel after the copy must lie in the image, and the last copy costs
+       4 cycles instead of 2, at most 2 cycles an image. The RTL is
+       unchanged and no rate changes
      - The review's 16 x 8 and 2 x 40 files
    * - S4
      - The listed bench reaches the new paths only through the two
@@ -1050,10 +1058,21 @@ findings.
        and ``workload`` runs have 0, 0 and 1 fitting copies, so a fault in
        those paths would pass the bench and mutants there could survive.
      - Risk
-     - Add files with short copies in 1- and 2-pixel-wide images with an
-       entropy image, and on long length and distance codes, to the
-       ``codes`` and ``starved`` lists
-     - The review's files (table 9); none is in the repository
+     - Four directed files in the ``codes`` run, 51445ea:
+       ``groups_fit_width1``, ``groups_fit_width2``,
+       ``groups_fit_long_codes`` (codes of up to 15 bits in two groups) and
+       ``groups_fit_two_queued`` (a one-pixel copy after a refill that
+       waits on the next entropy-image word)
+     - A probe bound into the bench counted 173 and 262 fits in the one-
+       and two-pixel-wide files, 115 fitting copies whose distance took
+       its step and 213 and 212 fits on second-level length and distance
+       entries in the long-code file, and 16 fits with exactly two groups
+       queued and more to come
+
+With these changes every run of the bench passes with assertions on, ``make
+mutants`` catches 30 of 30 mutants and 19 of 20 in control logic (the survivor
+is the ``assemble_valid`` reset site), and no image listed before changes its
+cycle count, so the workload run still takes 56,180 cycles.
 
 Table 11 lists the cases that were worked without finding a fault, with what
 was run for each or whether it was only reasoned.
