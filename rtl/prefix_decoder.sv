@@ -778,7 +778,10 @@ module prefix_decoder #(
   // A token read past the last byte is still queued, and the stop that
   // follows one cycle later flushes it with the rest.
   assign token_push = work & completes & (step != FIRST) & ~copy_overflow;
-  assign group_pop = work & completes & use_groups & ~finishing & ~copy_overflow;
+  // A fast distance with an entropy image needs a copy that fits, which ends
+  // inside the image, so only the extra-bit step can overflow here. The pop
+  // then stays off the late entry path.
+  assign group_pop = work & completes & use_groups & ~finishing & ~early_overflow;
   assign group_pop_two = copy_two;
 
   always_comb begin
@@ -922,6 +925,13 @@ module prefix_decoder #(
   always_ff @(posedge clk) begin
     if (rst_n && step_valid && !start && !stop) begin
       assert (distance_descriptor == descriptors[current_group[GROUP_BITS-1:0]][4]);
+    end
+  end
+
+  // fitting copies end inside the image
+  always_ff @(posedge clk) begin
+    if (rst_n && work && use_groups && fast_distance) begin
+      assert (!copy_too_long);
     end
   end
 
