@@ -1029,12 +1029,19 @@ findings.
        queue fails in that cycle. Without assertions the decode stops with
        code 7, as the model does, and the next start clears the queue.
      - Minor
-     - Fixed in 99f2c7e. ``group_pop`` leaves out ``copy_overflow``, as
-       ``token_push`` does. A copy that fits cannot overflow (S3), so the
-       fast path does not meet it
+     - Fixed in 99f2c7e, where ``group_pop`` left out ``copy_overflow``,
+       as ``token_push`` does. That term holds the late fast-distance
+       select, and P15's placement read -198.1 ps with the tracker's head
+       registers at -86 ps. c7019b7 leaves out only the extra-bit step's
+       overflow, formed from registers, because a copy that fits ends
+       inside the image (S3), and an assertion checks that no fast
+       distance in an image with an entropy image overflows
      - ``bad_copy_past_end_groups`` (new, 16 x 8, four groups, code 7) in
        the ``errors`` run, with assertions on. The tracker's assertion
-       fails on 99f540f and the run passes on 99f2c7e
+       fails on 99f540f and the run passes on 99f2c7e and c7019b7. Every
+       listed run passes with assertions on at c7019b7, and the new
+       assertion fails in the ``errors`` run when every two-pixel copy is
+       made to fit
    * - S3
      - The specification, section 6.2, says that a copy fits when every
        group left in the image is queued. The fit also needs the group of

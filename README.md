@@ -9,9 +9,9 @@ level, `skiff_wld`, in ASAP7 at 800 MHz, with 20 SRAM macros at the default of
 eight prefix-code groups (`GROUPS` = 8), implemented with
 OpenROAD-flow-scripts through the project's own Tcl hooks.
 
-![Routed layout, run P12](runs/p12_final.png)
+![Routed layout, run P13](runs/p13_final.png)
 
-The picture is run P12's final database, without fill and decap cells, drawn
+The picture is run P13's final database, without fill and decap cells, drawn
 by `make picture`: SRAM columns on the north edge, the decoder in the
 channels and the south band, flip-flops in orange, other cells in blue, macro
 clock pins in red, pins in green.
@@ -19,50 +19,62 @@ clock pins in red, pins in green.
 ## Status
 
 The design is not signed off. Release 1.0 is commit d4cdd83, built by run
-P12 with one `make signoff SIGNOFF_FLAGS=--record` in a clean clone. Its
-sign-off reads SIGNOFF OPEN: every check passes, and the one open item is the
-listed goal of one pixel a cycle in cache-hit runs on long green codes
-(0.9168). Every step of `make signoff` passes: the MBIST IR-drop run, the
-floorplan check and the clock report on the final database, the scan shift
-and MBIST simulations of the routed netlist, the four-state run, the
-hand-off views and their load test. The release run on the same database passes every
-check but that goal, which a release run counts as a failure, so it reads
-SIGNOFF FAIL.
+P12 (record P12); its sign-off reads SIGNOFF OPEN with one listed goal, and
+its release run SIGNOFF FAIL on that goal (section Release 1.0 below).
 
-Main has changed since release 1.0 in three ways. The group tracker keeps
-eight groups and moves past a copy in its length step, so copies and
-cache-hit runs in an image with an entropy image reach one pixel a cycle
-except for one- and two-pixel copies (record G1). The clock tree hook
-stitches the scan chains again in tree order and holds links inside one
-leaf to 15 ps of hold, which cut the tree stage's hold buffers from 8,971 to
-3,880 on P12's database (record H1). The MBIST test outputs after a new
-rise of `test_mbist` are specified as the RTL gives them. A build of the
-group tracker and hold changes (P13c, 4d2bc23) read -150.4 ps at placement
-against P12's -158.9 ps and was stopped in global routing, because a
-correction of the tracker followed (an index past the held word for a group
-that is never used, which stopped `make formal-m110`). Run P13, `make
-signoff SIGNOFF_FLAGS=--record` in a clean clone of the commit that lands
-that correction, had just started when it was made, so nothing on main
-after release 1.0 has been routed yet.
+Main has changed since release 1.0 in four ways, each with its record and
+its review:
+- the group tracker keeps eight groups and moves past a copy during its
+  length step (record G1, design review section 9);
+- one- and two-pixel copies in an image with an entropy image take the fast
+  length and distance paths when they fit the group queue, so `make
+  entropy-rate` passes (short copy cost 0.9844 against 1.9531 before;
+  record T10, design review section 10);
+- the header parser waits one cycle longer before it reads the group count
+  of the entropy image and before it clears the code tables. Before commit
+  99f540f, and in release 1.0, a file with an entropy image whose last
+  entropy-image token reached an idle back end (a slow input) could be
+  decoded with too few groups, giving wrong pixels or a missed error code 3
+  (design review section 10, finding S1). A copy that overflows the image no
+  longer pops the group queue (finding S2). Both have listed bench cases;
+- the clock tree hook stitches the scan chains again in tree order and holds
+  links inside one leaf to 15 ps of hold (record H1).
 
-The figures of the table come from P12 unless they name another run, and
-runs/signoff.csv holds those that sign-off records. The records are in
-runs/runs.rst (record P12).
+Run P13, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
+d044bf4, built the tracker and hold changes, without the short-copy paths
+and without the S1 and S2 fixes. Its
+sign-off reads SIGNOFF OPEN, with every check passing and the one listed
+goal open, and it halved the hold buffers (4,296 against 9,240) at a worst
+fast-corner hold of +9.9 ps. Run P15 of e6a0322, which holds every change above,
+read -198.1 ps at placement, because the first fix of S2 put a late select
+into the group queue's pop, and it was stopped there. Run P16, the same
+command in a clean clone of c7019b7, which forms that pop from registers,
+had just started when this README was written, so the present RTL is not
+routed yet. The RTL checks of e6a0322 pass: the bench (all 12 sign-off
+runs), coverage, mutants, `make entropy-rate`, `make tracker-sim`, `make
+mbist-races`, `make test-model` and `make formal-m110`. On c7019b7 the
+sign-off bench, `make entropy-rate` and every listed run with assertions on
+pass.
+
+The figures of the table come from P13 (commit d044bf4) unless they name
+another run, and runs/signoff.csv holds those that sign-off records. The
+records are in runs/runs.rst (records P12, P13 and T10).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS 0.63 V 100 C | +17.7 ps worst in `func` and `mbist`, on the `fabric_rst_n` input into its synchronizer (a port path with a 1.25 ns maximum delay); the symbol loop, `u_table_ram[2]` to the address of `u_table_ram[1]`, +36.6 ps (estimate: typical-only SRAM views); worst +55.0 ps at TT, +74.8 ps at FF | P12 sign-off | met |
-| Hold, 8 ps uncertainty, every mode and corner | +9.4 ps worst (FF, into `u_palette_ram`, estimate); the hold ECO stage found nothing under its 5 ps margin and swapped no cell | P12 sign-off | met |
-| Routing, DRC, LVS, IR drop (3%) | 0 router violations, DRC and LVS pass (the DRC deck on 166 of the die's 828 windows, as sign-off draws them), 1.22% drop (estimate) | P12 sign-off | met |
-| Netlist register by register against the RTL | all 9,427 registers, 2,598 macro inputs and 118 outputs proved, no point left to random runs; also in the release run | P12 sign-off and release run | met |
-| Pixels bit-exact with libwebp | bench passes on the RTL (12 runs) and on P12's netlists from four starts | P12 sign-off | met |
-| At least 0.5 pixels a cycle over the workload | 0.6003 | P12 sign-off | met |
-| One pixel a cycle inside copies and cache hits | 0.9168 on the workload (long-code hits in `wl_swatches_64x64`), listed after three attempts; short copies 0.9844 of the specified cycles; with an entropy image 1.0000 and a stretch cost of 0.9845, but one- and two-pixel copies there 1.9531 times the specified cycles | P12 sign-off; `make entropy-rate` on the RTL of a57b800 | open (listed) |
-| MBIST March C- within 45,000 cycles | 25,622 cycles; on the routed netlist 25,622 (bench count), and the run sequence 25,616 from the test ports and 25,622 over AHB-Lite, clean and with a stuck macro in G1 and in G2 | P12 sign-off and `make mbist-sim` on P12's routed netlist | met |
-| Mutants | pass; survivor 110 proved equivalent at the ports (`make formal-m110`) | P12 sign-off; proofs of d656e21 | met |
-| Power on the workload | 107.8 mW (estimate); 107.9 mW and 1.20% IR drop with MBIST group G1 | P12 sign-off and its MBIST IR-drop run | recorded |
-| Each SRAM clock within 20 ps of its loop's registers at SS (finding D1) | -5.9 ps (`u_subimage_ram[0]`) to +11.9 ps (`u_table_ram[2]`) | P12 clock report | met |
-| Outline 1.6:1, die 77,000 to 79,800 um2 | die 355.968 x 222.480 um, 79,196 um2, 52.0% utilization | P12 | met |
+| Core clock 800 MHz, setup at SS 0.63 V 100 C | +18.5 ps worst in `func` and `mbist`, on the symbol loop, `u_table_ram[0]` to the address of `u_table_ram[1]` (estimate: typical-only SRAM views); `fabric_rst_n` port path +25.7 ps; worst +58.5 ps at TT, +74.7 ps at FF | P13 sign-off | met |
+| Hold, 8 ps uncertainty, every mode and corner | +9.9 ps worst (FF, into `u_palette_ram`, estimate); the hold ECO stage swapped no cell | P13 sign-off | met |
+| Routing, DRC, LVS, IR drop (3%) | 0 router violations, DRC and LVS pass, 1.35% drop (estimate) | P13 sign-off | met |
+| Netlist register by register against the RTL | the check passes; 20 of 30,957 compare points (cross-colour walker bits) rest on 20,000 random cycles, the rest proved (P12: every point proved) | P13 sign-off | met, not a full proof |
+| Pixels bit-exact with libwebp | bench passes on P13's RTL and netlists; the S1 fault of P13's RTL and release 1.0 is fixed at 99f540f and its cases pass on the RTL of c7019b7, not yet on a netlist | P13 sign-off; bench at c7019b7 | met on the RTL of c7019b7 |
+| At least 0.5 pixels a cycle over the workload | 0.6033 (P13); 0.6038 on the RTL of c7019b7 | P13 sign-off; bench at c7019b7 | met |
+| One pixel a cycle inside copies and cache hits | 0.9168 on the workload (long-code hits in `wl_swatches_64x64`), listed after three attempts; short copies 0.9844 of the specified cycles; with an entropy image 1.0000, stretch cost 0.9845 and short copies 0.9844 on the RTL of c7019b7 (P13's RTL: 1.9531) | P13 sign-off; `make entropy-rate` at c7019b7 | open (listed) |
+| MBIST March C- within 45,000 cycles | 25,622 cycles in the bench; on P13's routed netlist not yet run; P12's routed netlist 25,622 | P13 sign-off bench; P12 | met (RTL) |
+| Mutants | pass; survivor 110 proved equivalent at the ports (`make formal-m110`, also at e6a0322) | P13 sign-off | met |
+| Power on the workload | 107.7 mW (estimate); 107.8 mW and 1.33% IR drop with MBIST group G1 | P13 sign-off and its MBIST IR-drop run | recorded |
+| Each SRAM clock within 20 ps of its loop's registers at SS (finding D1) | -15.0 ps (`u_subimage_ram[0]`) to +13.2 ps (`u_window_ram[5]`) | P13 clock report | met |
+| Hold buffers, with the hold margin kept | 4,296: 2,714 on SRAM inputs, 347 on scan paths, 960 other, 275 shared (P12: 9,240) | P13, `make hold-buffers` | recorded |
+| Outline 1.6:1, die 77,000 to 79,800 um2 | die 355.968 x 222.480 um, 79,196 um2, 52% utilization | P13 | met |
 
 ## Release 1.0
 
@@ -128,36 +140,38 @@ Open in release 1.0:
   green code once reach 1.0000 in the bench, but miss the symbol loop at
   placement by 196 to 481 ps (runs T3, T4 and T6), so the frozen decoder
   stays and the goal is listed.
+- a fault in the header parser (design review S1): with a slow input, a
+  file with an entropy image can be decoded with the group count read
+  before its last entropy-image pixel is stored, so the pixels are wrong
+  (`groups_unused` fed one beat every 100 cycles) or error code 3 is
+  missed (a nine-group file). It is fixed on main at 99f540f, with both
+  files in the listed `stalls` run, and not yet routed.
 - copies and cache-hit runs in an image with an entropy image: in release
   1.0 a four-group file decoded at 0.9793 pixels a cycle, and a copy took
   about 10 front-end cycles, because the group queue restarted after every
-  copy. After the release the group tracker keeps eight groups, fills up to
-  three a cycle and moves past a copy during its length step (commit
-  f749f45): the same file reads 1.0000 pixels a cycle with a worst stretch
-  cost of 0.9845, as without an entropy image. A copy there still takes at
-  least 4 front-end cycles (6 or more when the queue refills), so
-  back-to-back one- and two-pixel copies take 1.9531 times the specified
-  cycles, and `make entropy-rate` fails on them, as a listed miss. A trial
-  that lets such copies take the fast length and distance paths passes
-  `make entropy-rate` (0.9844) but reads 54 ps worse than its base at
-  placement, so it is not taken (records T8 and T9). In images narrower
-  than eight pixels most copies still refill the queue.
+  copy. On main the group tracker keeps eight groups and moves past a copy
+  during its length step (record G1), and one- and two-pixel copies that fit
+  the group queue take the fast length and distance paths (record T10):
+  `make entropy-rate` reads 1.0000 pixels a cycle, a worst stretch cost of
+  0.9845 and a short-copy cost of 0.9844. T10's placement read -156.0 ps
+  against -161.5 ps for its base; it is not yet routed. The last copy of an
+  image never fits (2 cycles more an image), and in images narrower than
+  eight pixels most copies of three pixels or more still refill the queue
+  (about 11 cycles each at width 1).
 - margins: setup +17.7 ps on the `fabric_rst_n` input path and +36.6 ps on
   the symbol loop, hold +9.4 ps at the fast corner; flat timing at the SoC
-  can read hold a few ps worse than the block alone.
-- hold buffers: 9,240 in P12 (2,341 on SRAM inputs, 5,408 on scan paths),
-  against 9,758 in P11. After the release the chains are stitched again
-  along the clock tree (record H1): on P12's database the tree stage then
-  inserts 3,880 (325 on scan paths) with a worst fast-corner hold of
-  +14.97 ps against +12.85 ps, and the tree stage of P13c inserted 4,828
-  against P12's 8,972. No layout had been routed with it at this commit, so
-  routed hold, the buffers after global routing and `make scan-sim` on the
-  new chains are open.
-- the static IR drop rose to 1.22% from P11's 0.93% at the same power
-  (still within 3%). The worst points are the same column of `core_clk`
-  clock buffers at x = 281 um in both runs, and the cells from x = 270 to
-  292 um and y = 40 to 180 um draw the same power (1.14 and 1.15 mW), so
-  the cause was not found.
+  can read hold a few ps worse than the block alone. P13 reads +18.5 ps on
+  the symbol loop and +9.9 ps of hold.
+- hold buffers: 9,240 in P12 (2,341 on SRAM inputs, 5,408 on scan paths).
+  On main the chains are stitched again along the clock tree (record H1),
+  and P13's final database holds 4,296 (347 on scan paths) with a worst
+  fast-corner hold of +9.9 ps; `make scan-sim` passed on its re-stitched
+  chains.
+- the static IR drop rose to 1.22% from P11's 0.93% at the same power, and
+  reads 1.35% in P13 (still within 3%). In P11 and P12 the worst points are
+  the same column of `core_clk` clock buffers at x = 281 um, and the cells
+  from x = 270 to 292 um and y = 40 to 180 um draw the same power (1.14 and
+  1.15 mW), so the cause was not found; P13's worst points were not read.
 - the proofs of mutant 110 start from all registers at zero with the reset
   free, so a power-up state before the reset is not covered.
 - the MBIST races of the interface and a cache lookup right after a run
