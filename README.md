@@ -49,8 +49,9 @@ fast-corner hold of +9.9 ps. Run P15 of e6a0322, which holds every change above,
 read -198.1 ps at placement, because the first fix of S2 put a late select
 into the group queue's pop, and it was stopped there. Run P16, the same
 command in a clean clone of c7019b7, which forms that pop from registers,
-had just started when this README was written, so the present RTL is not
-routed yet. The RTL checks of e6a0322 pass: the bench (all 12 sign-off
+reads -151.8 ps and -3.5 ns at placement (P13: -161.5 ps and -6.4 ns, which
+closed at +18.5 ps), and was in its clock tree stage when this README was
+written, so the present RTL is not routed yet. The RTL checks of e6a0322 pass: the bench (all 12 sign-off
 runs), coverage, mutants, `make entropy-rate`, `make tracker-sim`, `make
 mbist-races`, `make test-model` and `make formal-m110`. On c7019b7 the
 sign-off bench, `make entropy-rate` and every listed run with assertions on
