@@ -70,7 +70,7 @@ records are in runs/runs.rst (records P12, P13 and T10).
 | Pixels bit-exact with libwebp | bench passes on P13's RTL and netlists; the S1 fault of P13's RTL and release 1.0 is fixed at 99f540f and its cases pass on the RTL of c7019b7, not yet on a netlist | P13 sign-off; bench at c7019b7 | met on the RTL of c7019b7 |
 | At least 0.5 pixels a cycle over the workload | 0.6033 (P13); 0.6038 on the RTL of c7019b7 | P13 sign-off; bench at c7019b7 | met |
 | One pixel a cycle inside copies and cache hits | 0.9168 on the workload (long-code hits in `wl_swatches_64x64`), listed after three attempts; short copies 0.9844 of the specified cycles; with an entropy image 1.0000, stretch cost 0.9845 and short copies 0.9844 on the RTL of c7019b7 (P13's RTL: 1.9531) | P13 sign-off; `make entropy-rate` at c7019b7 | open (listed) |
-| MBIST March C- within 45,000 cycles | 25,622 cycles in the bench; on P13's routed netlist not yet run; P12's routed netlist 25,622 | P13 sign-off bench; P12 | met (RTL) |
+| MBIST March C- within 45,000 cycles | 25,622 cycles; on the routed netlist 25,622 (bench count), and the run sequence 25,616 from the test ports and 25,622 over AHB-Lite, clean and with a stuck macro in G1 and in G2 | P13 sign-off and its `make mbist-sim` | met |
 | Mutants | pass; survivor 110 proved equivalent at the ports (`make formal-m110`, also at e6a0322) | P13 sign-off | met |
 | Power on the workload | 107.7 mW (estimate); 107.8 mW and 1.33% IR drop with MBIST group G1 | P13 sign-off and its MBIST IR-drop run | recorded |
 | Each SRAM clock within 20 ps of its loop's registers at SS (finding D1) | -15.0 ps (`u_subimage_ram[0]`) to +13.2 ps (`u_window_ram[5]`) | P13 clock report | met |
