@@ -54,8 +54,8 @@ closed at +18.5 ps), and was in its clock tree stage when this README was
 written, so the present RTL is not routed yet. The RTL checks of e6a0322 pass: the bench (all 12 sign-off
 runs), coverage, mutants, `make entropy-rate`, `make tracker-sim`, `make
 mbist-races`, `make test-model` and `make formal-m110`. On c7019b7 the
-sign-off bench, `make entropy-rate` and every listed run with assertions on
-pass.
+sign-off bench, coverage and mutants (`make mutants`), `make entropy-rate`,
+`make formal-m110` and every listed run with assertions on pass.
 
 The figures of the table come from P13 (commit d044bf4) unless they name
 another run, and runs/signoff.csv holds those that sign-off records. The
@@ -71,7 +71,7 @@ records are in runs/runs.rst (records P12, P13 and T10).
 | At least 0.5 pixels a cycle over the workload | 0.6033 (P13); 0.6038 on the RTL of c7019b7 | P13 sign-off; bench at c7019b7 | met |
 | One pixel a cycle inside copies and cache hits | 0.9168 on the workload (long-code hits in `wl_swatches_64x64`), listed after three attempts; short copies 0.9844 of the specified cycles; with an entropy image 1.0000, stretch cost 0.9845 and short copies 0.9844 on the RTL of c7019b7 (P13's RTL: 1.9531) | P13 sign-off; `make entropy-rate` at c7019b7 | open (listed) |
 | MBIST March C- within 45,000 cycles | 25,622 cycles; on the routed netlist 25,622 (bench count), and the run sequence 25,616 from the test ports and 25,622 over AHB-Lite, clean and with a stuck macro in G1 and in G2 | P13 sign-off and its `make mbist-sim` | met |
-| Mutants | pass; survivor 110 proved equivalent at the ports (`make formal-m110`, also at e6a0322) | P13 sign-off | met |
+| Mutants | pass; survivor 110 proved equivalent at the ports (`make formal-m110`, also at c7019b7) | P13 sign-off | met |
 | Power on the workload | 107.7 mW (estimate); 107.8 mW and 1.33% IR drop with MBIST group G1 | P13 sign-off and its MBIST IR-drop run | recorded |
 | Each SRAM clock within 20 ps of its loop's registers at SS (finding D1) | -15.0 ps (`u_subimage_ram[0]`) to +13.2 ps (`u_window_ram[5]`) | P13 clock report | met |
 | Hold buffers, with the hold margin kept | 4,296: 2,714 on SRAM inputs, 347 on scan paths, 960 other, 275 shared (P12: 9,240) | P13, `make hold-buffers` | recorded |
