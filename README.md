@@ -43,8 +43,8 @@ its review:
 Run P13, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
 d044bf4, built the tracker and hold changes, without the short-copy paths
 and without the S1 and S2 fixes. Its
-sign-off reads SIGNOFF OPEN, with every check passing and the one listed
-goal open, and it halved the hold buffers (4,296 against 9,240) at a worst
+sign-off reads SIGNOFF OPEN, with every check and every step of `make
+signoff` passing and the one listed goal open, and it halved the hold buffers (4,296 against 9,240) at a worst
 fast-corner hold of +9.9 ps. Run P15 of e6a0322, which holds every change above,
 read -198.1 ps at placement, because the first fix of S2 put a late select
 into the group queue's pop, and it was stopped there. Run P16, the same
