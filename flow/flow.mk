@@ -68,15 +68,18 @@ flow-eco:
 
 # Hold only: a setup guard at the slow corner, threshold swaps at the fast
 # corner in each mode, a setup check at the slow corner, then fill, final
-# report and GDS. No wire is rerouted.
+# report and GDS. No wire is rerouted. The swaps aim at 12 ps of hold, since
+# at 5 ps (P16) sign-off read +5.2 ps, under the +5.7 ps of P7 that the hold
+# margin must keep; the stage's own timing equalled sign-off's to 0.01 ps.
 ECO_HOLD_MODES  ?= func shift mbist
 ECO_SETUP_GUARD ?= 20
+ECO_SWAP_MARGIN ?= 12
 ECO_HOLD_SPEF    = $(abspath $(ECO_RESULTS))/5_2_eco.spef
 ECO_GUARD_FILE   = $(abspath $(ECO_RESULTS))/5_2_eco_guard.txt
 ECO_HOLD_RUN     = $(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl \
                      ECO_ODB=$(abspath $(ECO_RESULTS))/5_2_route.odb ECO_SPEF=$(ECO_HOLD_SPEF) \
                      ECO_GUARD_FILE=$(ECO_GUARD_FILE) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) \
-                     ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+                     ECO_HOLD_MARGIN=$(ECO_SWAP_MARGIN)
 
 flow-eco-hold:
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/reports/asap7/skiff_wld/$(ECO_VARIANT)

@@ -273,7 +273,7 @@ fd85a3a, beside a flow run).
 `make signoff` builds the design from a clean checkout to GDS (P12 took
 4 hours 23 minutes to the GDS on 8 threads, 33 GB at its peak in detailed
 routing), runs the hold ECO stage (`make flow-eco-hold`, 37 minutes in P12:
-threshold swaps on paths that miss hold at the fast corner, no rerouting),
+threshold swaps on paths with less than 12 ps of hold at the fast corner, no rerouting),
 and on its
 result runs the whole sign-off, the IR-drop
 run with MBIST group G1, the floorplan check on the final database, the clock
