@@ -124,8 +124,10 @@ proc path_cells {path} {
 
 utl::info FLW 892 [format "%s, fast corner: worst hold %.2f ps before" $mode [worst min]]
 
+# Eight passes: with four, P17's first try still had paths under the 12 ps
+# aim on the enable of u_table_ram[3], which took a swap in every pass.
 set swapped 0
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 8} {incr pass} {
   set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 \
                -endpoint_path_count 1 -unique_paths_to_endpoint]
   if {[llength $paths] == 0} {
@@ -146,6 +148,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       break
     }
   }
+  utl::info FLW 896 [format "%s, fast corner: worst hold %.2f ps after pass %d" $mode [worst min] $pass]
 }
 
 utl::info FLW 894 [format "%s, fast corner: %d swaps, worst hold %.2f ps after" \
