@@ -536,18 +536,24 @@ through routing. Section 8 gives the reviews of the loop changes.
        in P11, and in P12 by +36.6 ps; ``+test=copy_rate`` (``make entropy-rate``, which fails
        on the entropy-image file)
    * - H1
-     - Open in part. P10 missed hold by 1.07 ps at the fast corner on one
+     - Closed in P17. P10 missed hold by 1.07 ps at the fast corner on one
        MBIST address path into ``u_table_ram[3]``. A hold ECO stage swaps
        cells on such paths for slower threshold variants without rerouting,
        skipping cells under 20 ps of setup slack, and brought P10 to
        +0.08 ps (P10E). The hold buffers (9,758 on P10, 5,730 of them on scan
-       paths) were counted by class but not reduced.
+       paths) were counted by class. The chains are now stitched again along
+       the clock tree (record H1), which took the hold buffers to 4,296 in
+       P13 and 4,100 in P16 (330 on scan paths), against 7,366 in P7. P16's
+       hold, +5.2 ps, was under P7's +5.7 ps; the stage now aims at 12 ps,
+       and P17 reads +10.8 ps on the same layout.
      - ``flow/eco_hold.tcl``, ``make flow-eco-hold``, now part of ``make
-       signoff``
+       signoff``; ``flow/scan_restitch.tcl`` (stitching in tree order)
      - P10 and P10E sign-off; ``make hold-buffers`` on P10E; P11, the
        clean ``make signoff`` of f93fcb0 with the stage, +0.08 ps; P12, the
        clean ``make signoff`` of d4cdd83, +9.4 ps before the stage, which
-       swapped nothing, with 9,240 hold buffers (5,408 on scan paths)
+       swapped nothing, with 9,240 hold buffers (5,408 on scan paths); P13
+       (+9.9 ps, 4,296 buffers); P16 (+5.2 ps, 4,100); P17 (+10.8 ps,
+       4,100, 18 swaps; ``make hold-buffers`` on its final database)
    * - M91
      - Closed. A table-build cycle budget catches the timing-only mutant.
      - Testbench

@@ -27,6 +27,16 @@ every check passes and one goal is open, so the block is not signed off. The
 MBIST sequence, the hand-off views and their load test come from the same
 run's steps. Section 9 lists what P16 misses.
 
+Run P17 (commit abd0e84, the same design) ran the hold ECO stage again on
+P16's routed database, aimed at 12 ps of hold instead of 5 ps, and judged
+the result with the same ``make signoff``. Its 18 threshold swaps keep
+every cell's footprint and every wire, and raise the worst fast-corner hold
+from +5.2 ps to +10.8 ps. P17 builds release 1.2. Its sign-off and steps
+read the figures of tables 1 to 8 again: the clock report, power, IR drop,
+the MBIST sequence, the hand-off views' load test and the stream port
+timing are P16's to the last digit given here. Where P17 differs, these
+notes say so.
+
 2 Clocks and port timing
 ========================
 
@@ -452,7 +462,7 @@ derates.
 9 Known misses
 ==============
 
-P16 is not signed off. Its sign-off reads::
+P16 and P17 are not signed off. P17's sign-off reads::
 
    SIGNOFF OPEN skiff_wld (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -464,15 +474,18 @@ slow corner, from the prefix decoder's read-select register ``read_macro[1]``
 to the group tracker's head register ``head_y[5]``, by +26.9 ps on the symbol
 loop into the table addresses and enables (the enable of ``u_table_ram[2]``
 at worst) and by +31.9 ps on the ``fabric_rst_n`` input into its
-synchronizer. Hold is met by +5.2 ps at the fast corner, from the MBIST
-register ``u_mbist_tables.test_active[3]`` into the enable of
-``u_table_ram[3]``. Paths through a macro, the symbol loop and that hold path
-among them, are estimates on the typical-only macro views. The flow's own
-report read -5.5 ps of hold on that enable in the routed layout, and the hold
-ECO stage mended it with four threshold swaps. The ``rtl`` check passes on
-the final netlist, with 20 of its compare points left to random runs (below).
+synchronizer. Hold is met by +10.8 ps at the fast corner in P17, from
+``u_subimage_store.subimage_wd[259]`` into write data of
+``u_subimage_ram[2]`` (P16: +5.2 ps, from the MBIST register
+``u_mbist_tables.test_active[3]`` into the enable of ``u_table_ram[3]``).
+Paths through a macro, the symbol loop and those hold paths among them, are
+estimates on the typical-only macro views. The flow's own report read
+-5.5 ps of hold on that enable in the routed layout; P16's hold ECO stage
+mended it with four threshold swaps, and P17's with 18. The ``rtl`` check
+passes on the final netlist, with 20 of its compare points left to random
+runs (below).
 
-.. table:: Table 9. Open item of P16's sign-off
+.. table:: Table 9. Open item of P16's and P17's sign-off
 
    =====================================  ======================================================  ==========
    Item                                   Figure                                                  Limit
@@ -500,9 +513,10 @@ The following misses are known at the hand-off:
   that read every green code once missed the symbol loop at placement (runs
   T3, T4 and T6). The sustained rate of 0.6038 pixels a cycle meets its goal
   of 0.5.
-* Setup at the slow corner is met by +5.5 ps and hold at the fast corner by
-  +5.2 ps, thinner than P13's +18.5 ps and +9.9 ps. Flat timing at the SoC
-  can read either a few ps worse than the block alone.
+* Setup at the slow corner is met by +5.5 ps, thinner than P13's +18.5 ps.
+  Hold at the fast corner is met by +10.8 ps in P17 (P13: +9.9 ps; P16:
+  +5.2 ps). Flat timing at the SoC can read either a few ps worse than the
+  block alone.
 * The static IR drop reads 1.21% on VSS on the workload (estimate), within
   the 3% budget. Its worst point lies on the top VSS rail of the rows under
   the SRAM columns, which has no via to the M5 straps over stretches of up
@@ -518,14 +532,18 @@ The following misses are known at the hand-off:
   three pixels or more still refill the queue, at about 11 cycles each in a
   one-pixel-wide image (Skiff-WLD Specification, table 7 and sections 6.2
   and 8.4).
-* The ``rtl`` check leaves 20 of its 31,083 compare points, bits of the
-  cross-colour walker's ``blocks_per_row`` and ``x_left``, to random runs of
-  20,000 cycles, which found no difference. The other points are proved. In
-  P12 every point was proved.
-* P16 holds 4,100 hold buffers (2,642 on SRAM inputs, 330 on scan paths, 852
-  on other endpoints and 276 shared between classes, by ``make
-  hold-buffers``), against 4,296 in P13 and 9,240 in P12, but with less hold
-  margin than either.
+* The ``rtl`` check leaves 20 of its 31,083 compare points to random runs
+  of 20,000 cycles, which found no difference: top bits of both block
+  walkers' ``x_left`` and ``blocks_per_row``, of three of the transform
+  chain's unit widths and of five other registers, and bit 0 of three of the
+  table builder's registers. Its solver stops each point at 3,000
+  conflicts, so these points are undecided, not found different. The other
+  points are proved. In P12 every point was proved.
+* P16 and P17 hold 4,100 hold buffers (2,642 on SRAM inputs, 330 on scan
+  paths, 852 on other endpoints and 276 shared between classes, by ``make
+  hold-buffers``), against 4,296 in P13 and 9,240 in P12. P16 has less hold
+  margin than either; P17, with more threshold swaps on the same layout, has
+  more.
 * The timing models put the earliest output change at ``m_axis`` up to
   21.4 ps late (section 8.2).
 * Power, IR drop and the timing of paths through a macro rest on

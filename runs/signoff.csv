@@ -18,7 +18,7 @@ skiff_wld,die_area_um2,79195.8
 skiff_wld,die_aspect,1.6
 skiff_wld,excepted_endpoints,734
 skiff_wld,exceptions,23
-skiff_wld,hold_slack_ns,0.005163
+skiff_wld,hold_slack_ns,0.010755
 skiff_wld,max_delays_ns,11.25
 skiff_wld,multicycles,7
 skiff_wld,period_ns,1.25

@@ -49,33 +49,38 @@ every change above. Its sign-off reads SIGNOFF OPEN: every check passes,
 the one listed goal is open, and every step of `make signoff` passes
 (record P16). Its worst setup path is the group tracker's head from the
 read-select register (+5.5 ps), and its worst hold +5.2 ps after four swaps
-of the hold ECO stage, less than P13's +9.9 ps. The RTL checks of c7019b7
+of the hold ECO stage, less than P7's +5.7 ps and P13's +9.9 ps. Run P17,
+the same command at abd0e84 in P16's clone, ran the hold ECO stage again
+on P16's routed database, now aimed at 12 ps of hold: 18 threshold swaps
+bring the worst hold to +10.8 ps, and sign-off again reads SIGNOFF OPEN
+on the listed goal alone, with every step passing (record P17). The RTL checks of c7019b7
 pass: the sign-off bench, coverage and mutants (`make mutants`), `make
 entropy-rate`, `make tracker-sim`, `make mbist-races`, `make formal-m110`
 and every listed run with assertions on. The commits after it change the
 tracker's unit bench, the netlist simulations and the records, not the
 design or the flow.
 
-The figures of the table come from P16 (commit c7019b7, built in a clone
-of 3d6ada6) unless they name another run, and runs/signoff.csv holds those
-that sign-off records. The records are in runs/runs.rst (records P16, P13,
-I1 and T10).
+The figures of the table come from P17 (commit abd0e84, whose design is
+that of c7019b7; P16's routed database with P17's hold ECO stage) unless
+they name another run, and runs/signoff.csv holds those that sign-off
+records. The records are in runs/runs.rst (records P17, P16, P13, I1 and
+T10).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS 0.63 V 100 C | +5.5 ps worst in `func` and `mbist`, from the prefix decoder's `read_macro[1]` to the group tracker's `head_y[5]`; the symbol loop into the table addresses and enables +26.9 ps (estimate: typical-only SRAM views); `fabric_rst_n` port path +31.9 ps; worst +64.0 ps at TT, +81.2 ps at FF | P16 sign-off | met |
-| Hold, 8 ps uncertainty, every mode and corner | +5.2 ps worst (FF, `u_mbist_tables.test_active[3]` into the enable of `u_table_ram[3]`, estimate), after four threshold swaps of the hold ECO stage (-5.5 ps in the routed database) | P16 sign-off | met |
-| Routing, DRC, LVS, IR drop (3%) | 0 router violations, DRC and LVS pass, 1.21% drop on VSS, 0.84% on VDD (estimate) | P16 sign-off | met |
-| Netlist register by register against the RTL | the check passes; 20 of 31,083 compare points (cross-colour walker bits) rest on 20,000 random cycles, the rest proved (P12: every point proved) | P16 sign-off | met, not a full proof |
-| Pixels bit-exact with libwebp | bench passes on the RTL and netlists of c7019b7, with the cases of the S1 and S2 faults | P16 sign-off | met |
-| At least 0.5 pixels a cycle over the workload | 0.6038 | P16 sign-off | met |
-| One pixel a cycle inside copies and cache hits | 0.9168 on the workload (long-code hits in `wl_swatches_64x64`), listed after three attempts; short copies 0.9844 of the specified cycles; with an entropy image 1.0000, stretch cost 0.9845 and short copies 0.9844 (`make entropy-rate` at c7019b7; release 1.0: 1.9531) | P16 sign-off; `make entropy-rate` at c7019b7 | open (listed) |
-| MBIST March C- within 45,000 cycles | 25,622 cycles; on the routed netlist 25,622 (bench count), and the run sequence 25,616 from the test ports and 25,622 over AHB-Lite, clean and with a stuck macro in G1 and in G2 | P16 sign-off and its `make mbist-sim` | met |
-| Mutants | pass; survivor 110 proved equivalent at the ports (`make formal-m110` at c7019b7) | P16 sign-off | met |
-| Power on the workload | 107.9 mW (estimate); 108.0 mW and 1.17% IR drop with MBIST group G1 | P16 sign-off and its MBIST IR-drop run | recorded |
-| Each SRAM clock within 20 ps of its loop's registers at SS (finding D1) | -13.5 ps (`u_subimage_ram[3]`) to +13.3 ps (`u_table_ram[3]`) | P16 clock report | met |
-| Hold buffers, with the hold margin kept | 4,100: 2,642 on SRAM inputs, 330 on scan paths, 852 other, 276 shared (P13: 4,296 at +9.9 ps of hold; P12: 9,240); the hold margin fell from +9.9 to +5.2 ps | P16, `make hold-buffers` | recorded; margin not kept |
-| Outline 1.6:1, die 77,000 to 79,800 um2 | die 355.968 x 222.480 um, 79,196 um2, 52% utilization | P16 | met |
+| Core clock 800 MHz, setup at SS 0.63 V 100 C | +5.5 ps worst in `func` and `mbist`, from the prefix decoder's `read_macro[1]` to the group tracker's `head_y[5]`; the symbol loop into the table addresses and enables +26.9 ps (estimate: typical-only SRAM views); `fabric_rst_n` port path +31.9 ps; worst +64.0 ps at TT, +81.2 ps at FF | P17 sign-off | met |
+| Hold, 8 ps uncertainty, every mode and corner | +10.8 ps worst (FF, `u_subimage_store.subimage_wd[259]` into write data of `u_subimage_ram[2]`, estimate), after 18 threshold swaps of the hold ECO stage aimed at 12 ps (-5.5 ps in the routed database; P16: +5.2 ps after four swaps aimed at 5 ps) | P17 sign-off | met |
+| Routing, DRC, LVS, IR drop (3%) | 0 router violations, DRC and LVS pass, 1.21% drop on VSS, 0.84% on VDD (estimate) | P17 sign-off | met |
+| Netlist register by register against the RTL | the check passes; 20 of 31,083 compare points (top bits of both block walkers' `x_left` and `blocks_per_row`, of three unit widths and of five other registers, and bit 0 of three table-builder registers; listed under the open items) rest on 20,000 random cycles, the rest proved (P12: every point proved) | P17 sign-off | met, not a full proof |
+| Pixels bit-exact with libwebp | bench passes on the RTL and netlists of c7019b7, with the cases of the S1 and S2 faults | P17 sign-off | met |
+| At least 0.5 pixels a cycle over the workload | 0.6038 | P17 sign-off | met |
+| One pixel a cycle inside copies and cache hits | 0.9168 on the workload (long-code hits in `wl_swatches_64x64`), listed after three attempts; short copies 0.9844 of the specified cycles; with an entropy image 1.0000, stretch cost 0.9845 and short copies 0.9844 (`make entropy-rate` at c7019b7; release 1.0: 1.9531) | P17 sign-off; `make entropy-rate` at c7019b7 | open (listed) |
+| MBIST March C- within 45,000 cycles | 25,622 cycles; on the routed netlist 25,622 (bench count), and the run sequence 25,616 from the test ports and 25,622 over AHB-Lite, clean and with a stuck macro in G1 and in G2 | P17 sign-off and its `make mbist-sim` | met |
+| Mutants | pass; survivor 110 proved equivalent at the ports (`make formal-m110` at c7019b7) | P17 sign-off | met |
+| Power on the workload | 107.9 mW (estimate); 108.0 mW and 1.17% IR drop with MBIST group G1 | P17 sign-off and its MBIST IR-drop run | recorded |
+| Each SRAM clock within 20 ps of its loop's registers at SS (finding D1) | -13.5 ps (`u_subimage_ram[3]`) to +13.3 ps (`u_table_ram[3]`) | P17 clock report | met |
+| Hold buffers, with the hold margin kept | 4,100: 2,642 on SRAM inputs, 330 on scan paths, 852 other, 276 shared (P7: 7,366 at +5.7 ps of hold; P13: 4,296 at +9.9 ps; P12: 9,240), at +10.8 ps of hold | P17, `make hold-buffers` | met |
+| Outline 1.6:1, die 77,000 to 79,800 um2 | die 355.968 x 222.480 um, 79,196 um2, 52% utilization | P17 | met |
 
 ## Release 1.1
 
@@ -197,17 +202,29 @@ Open in release 1.0, and in release 1.1 unless the item says otherwise:
 - margins: setup +17.7 ps on the `fabric_rst_n` input path and +36.6 ps on
   the symbol loop, hold +9.4 ps at the fast corner; flat timing at the SoC
   can read hold a few ps worse than the block alone. P13 reads +18.5 ps on
-  the symbol loop and +9.9 ps of hold. P16, of the present RTL, reads
+  the symbol loop and +9.9 ps of hold. P16 and P17, of the present RTL, read
   +5.5 ps on the group tracker's head from `read_macro[1]`, +26.9 ps on
-  the symbol loop into the tables, +31.9 ps on `fabric_rst_n` and +5.2 ps
-  of hold, so its setup and hold margins are thinner than P12's and
-  P13's.
+  the symbol loop into the tables and +31.9 ps on `fabric_rst_n`, so
+  their setup margin is thinner than P12's and P13's. P16's hold is
+  +5.2 ps; P17's hold ECO stage brings it to +10.8 ps.
 - hold buffers: 9,240 in P12 (2,341 on SRAM inputs, 5,408 on scan paths).
   On main the chains are stitched again along the clock tree (record H1),
   and P13's final database holds 4,296 (347 on scan paths) with a worst
   fast-corner hold of +9.9 ps; `make scan-sim` passed on its re-stitched
-  chains. P16 holds 4,100 (330 on scan paths), but at +5.2 ps of hold,
-  so it does not keep P13's hold margin.
+  chains. P16 and P17 hold 4,100 (330 on scan paths); P16 at +5.2 ps of
+  hold, under P7's +5.7 ps, and P17, after more threshold swaps on the
+  same layout, at +10.8 ps.
+- the `rtl` check leaves 20 of its 31,083 compare points to 20,000 random
+  cycles, which find no difference (P12: none left). They are top bits of
+  both block walkers' `x_left` (bits 12 and 13) and `blocks_per_row` (bit
+  11), of three unit widths in the transform chain (bits 12 and 13 of
+  each), of the header parser's `after_multiply`, the code reader's
+  `stage_addr`, the table builder's `longest_total` and the prefix
+  decoder's `length_total` and `distance_total`, and bit 0 of three of the
+  table builder's registers (`region_low_q`, `sub_base`, `sub_total`). The
+  check's solver stops each point at 3,000 conflicts (its ABC command
+  line), so these points are undecided, not found different. Which
+  synthesis change since P12 makes them harder was not looked into.
 - the static IR drop rose to 1.22% in P12 and reads 1.35% in P13 (within
   3%). P13's worst point lies on the top VSS rail of the rows under the
   SRAM columns, which has no via to the M5 straps over stretches of up to
