@@ -70,7 +70,8 @@ flow-eco:
 # corner in each mode, a setup check at the slow corner, then fill, final
 # report and GDS. No wire is rerouted. The swaps aim at 12 ps of hold, since
 # at 5 ps (P16) sign-off read +5.2 ps, under the +5.7 ps of P7 that the hold
-# margin must keep; the stage's own timing equalled sign-off's to 0.01 ps.
+# margin must keep. The stage's own timing can differ from sign-off's on
+# port paths: in P17 its worst, core_rst_n, read 8.3 ps and sign-off 19.6 ps.
 ECO_HOLD_MODES  ?= func shift mbist
 ECO_SETUP_GUARD ?= 20
 ECO_SWAP_MARGIN ?= 12
