@@ -18,14 +18,17 @@ clock pins in red, pins in green.
 
 ## Status
 
-The design is not signed off. Release 1.1 is commit ec2883a, the design of
-c7019b7 built by run P16 (record P16); its sign-off reads SIGNOFF OPEN with one
-listed goal, and its release run SIGNOFF FAIL on that goal (section Release
-1.1 below). Release 1.0, commit d4cdd83 built by run P12, has the
-header-parser fault S1 and should not be used.
+The design is not signed off. Release 1.2 is the commit that adds the
+section Release 1.2 below: the design of c7019b7, routed by run P16 and
+finished by run P17, whose hold ECO stage (commit abd0e84) raises the worst
+hold from +5.2 to +10.8 ps on the same layout (record P17). Its sign-off
+reads SIGNOFF OPEN with one listed goal, and its release run SIGNOFF FAIL
+on that goal. Release 1.1, commit ec2883a (run P16), has the same design
+and layout with +5.2 ps of hold. Release 1.0, commit d4cdd83 built by run
+P12, has the header-parser fault S1 and should not be used.
 
-Release 1.1 differs from release 1.0 in four ways, each with its record and
-its review:
+Releases 1.1 and 1.2 differ from release 1.0 in four ways, each with its
+record and its review:
 - the group tracker keeps eight groups and moves past a copy during its
   length step (record G1, design review section 9);
 - one- and two-pixel copies in an image with an entropy image take the fast
@@ -81,6 +84,36 @@ T10).
 | Each SRAM clock within 20 ps of its loop's registers at SS (finding D1) | -13.5 ps (`u_subimage_ram[3]`) to +13.3 ps (`u_table_ram[3]`) | P17 clock report | met |
 | Hold buffers, with the hold margin kept | 4,100: 2,642 on SRAM inputs, 330 on scan paths, 852 other, 276 shared (P7: 7,366 at +5.7 ps of hold; P13: 4,296 at +9.9 ps; P12: 9,240), at +10.8 ps of hold | P17, `make hold-buffers` | met |
 | Outline 1.6:1, die 77,000 to 79,800 um2 | die 355.968 x 222.480 um, 79,196 um2, 52% utilization | P17 | met |
+
+## Release 1.2
+
+Release 1.2 has the design of c7019b7 and the flow of abd0e84. Run P16
+built it to the routed database from a clean clone, and run P17, `make
+signoff SIGNOFF_FLAGS=--record` in the same clone moved to abd0e84, ran
+the hold ECO stage again on that database (18 threshold swaps aimed at
+12 ps of hold), with fill, the final report, the GDS and every step of
+`make signoff`. `signoff run signoff/skiff_wld.toml -D variant=eco
+--release` then ran on P17's final database, in its own output folder, in
+52 minutes at six jobs. It reads:
+
+    PASS  slack        63 of 63 items passed, 793 s
+    PASS  gatesim      24 of 24 items passed, 1856 s
+    PASS  ir           2 of 2 items passed, 2402 s
+    PASS  rtl          7 of 7 items passed, 2931 s
+    PASS  drc          3 of 3 items passed, 3055 s
+    PASS  mutants      2 of 2 items passed, 3135 s
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail bench_copy_pixels_per_cycle: 0.9168 (at least 1) [open: ...]
+    PASS  record       30 of 30 items passed, 0 s
+    SIGNOFF FAIL skiff_wld (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passes, and `record` finds P17's recorded figures again. The
+one failing item is the listed goal, as in releases 1.0 and 1.1. Against
+release 1.1 only the threshold variants of 18 cells differ: the worst hold
+is +10.8 ps instead of +5.2 ps, and setup, power, IR drop, the clock
+report, the MBIST sequence, the hand-off views' load test and the stream
+port timing read the same figures. The integration notes give P16's
+figures with P17's where they differ.
 
 ## Release 1.1
 
