@@ -18,8 +18,7 @@ clock pins in red, pins in green.
 
 ## Status
 
-The design is not signed off. Release 1.2 is the commit that adds the
-section Release 1.2 below: the design of c7019b7, routed by run P16 and
+The design is not signed off. Release 1.2 is commit 6b957d7: the design of c7019b7, routed by run P16 and
 finished by run P17, whose hold ECO stage (commit abd0e84) raises the worst
 hold from +5.2 to +10.8 ps on the same layout (record P17). Its sign-off
 reads SIGNOFF OPEN with one listed goal, and its release run SIGNOFF FAIL
@@ -87,7 +86,7 @@ T10).
 
 ## Release 1.2
 
-Release 1.2 has the design of c7019b7 and the flow of abd0e84. Run P16
+Release 1.2 is commit 6b957d7. It is not signed off. It has the design of c7019b7 and the flow of abd0e84. Run P16
 built it to the routed database from a clean clone, and run P17, `make
 signoff SIGNOFF_FLAGS=--record` in the same clone moved to abd0e84, ran
 the hold ECO stage again on that database (18 threshold swaps aimed at
