@@ -522,7 +522,9 @@ The following misses are known at the hand-off:
   the SRAM columns, which has no via to the M5 straps over stretches of up
   to 43 um, because the core grid's straps end at the SRAM grid's halo just
   above it (section 6.2). A grid that stops the straps 1.5 um below the
-  macros is not part of this build.
+  macros is not part of this build. Routed in a trial of its own (T11),
+  it takes that rail's worst from 8.50 to 2.20 mV, and the block's worst
+  VSS point is then a clock buffer at x = 281 um, at 7.94 mV (1.13%).
 * In an image with an entropy image, one- and two-pixel copies that fit the
   group queue take the 2 front-end cycles of a copy in an image without one.
   ``make entropy-rate`` on the RTL of commit c7019b7 reads 1.0000 pixels a

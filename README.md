@@ -65,8 +65,8 @@ design or the flow.
 The figures of the table come from P17 (commit abd0e84, whose design is
 that of c7019b7; P16's routed database with P17's hold ECO stage) unless
 they name another run, and runs/signoff.csv holds those that sign-off
-records. The records are in runs/runs.rst (records P17, P16, P13, I1 and
-T10).
+records. The records are in runs/runs.rst (records P17, P16, P13, I1,
+T10 and T11).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -261,11 +261,14 @@ Open in release 1.0, and in release 1.1 unless the item says otherwise:
   3%). P13's worst point lies on the top VSS rail of the rows under the
   SRAM columns, which has no via to the M5 straps over stretches of up to
   43 um, because the straps end at the SRAM grid's halo just above it
-  (record I1). Branch `pdn` stops the straps 1.5 um below the macros, which
-  gives that rail all its vias at floorplan; it is not routed or signed
-  off, and not on main. The next worst points, `core_clk` buffers at the
-  east end of rows that stop short of `u_subimage_ram[2]`, read 1.15% on
-  VDD in P13. P16 reads 1.21% on VSS, its worst point again on that rail.
+  (record I1). P16 and P17 read 1.21% on VSS, the worst point again on
+  that rail. Branch `pdn` stops the straps 1.5 um below the macros, which
+  gives that rail all its vias. Routed in trial T11 (commit 5400ae6, with
+  sign-off's `power` and `ir` checks only), the rail's worst falls from
+  8.50 to 2.20 mV, but the block's worst VSS point moves to a `core_clk`
+  buffer at x = 281 um, in rows that stop short of `u_subimage_ram[2]`
+  and are fed from one end, at 7.94 mV (1.13%; 7.93 mV there in P16). The
+  branch is not timed or signed off, and not on main.
 - the proofs of mutant 110 start from all registers at zero with the reset
   free, so a power-up state before the reset is not covered.
 - the MBIST races of the interface and a cache lookup right after a run
