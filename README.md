@@ -11,7 +11,8 @@ OpenROAD-flow-scripts through the project's own Tcl hooks.
 
 ![Routed layout, run P16](runs/p16_final.png)
 
-The picture is run P16's final database, without fill and decap cells, drawn
+The picture is run P16's final database (run P17 changed only the threshold
+variants of 18 cells in place), without fill and decap cells, drawn
 by `make picture`: SRAM columns on the north edge, the decoder in the
 channels and the south band, flip-flops in orange, other cells in blue, macro
 clock pins in red, pins in green.
