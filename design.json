@@ -81,7 +81,7 @@
       "+test=cache",
       "+test=codes",
       "+test=copies",
-      "+test=errors",
+      "+test=errors,faults",
       "+test=stalls +seed=7",
       "+test=resets +seed=3 +second_seed=11",
       "+test=registers",

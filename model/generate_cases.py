@@ -1491,6 +1491,89 @@ def format_cases():
 
 
 # =============================================================================
+# Faults after an error or ABORT, and the order of faults
+# =============================================================================
+
+# Smallest packet length at which the model reports the copy's own fault, so
+# the packet's last byte holds the copy's last bit.
+def copy_end_length(data, code):
+    for length in range(25, len(data) + 1):
+        error = webp_model.decode(data[:length]).error
+        if error == code:
+            return length
+        assert error == webp_model.ERR_TRUNCATED, (length, error)
+    raise ValueError("no packet length gives code %d" % code)
+
+
+# zero bytes after the image, inside the VP8L chunk
+def with_tail(data, count):
+    return riff_container(data[20:] + bytes(count))
+
+
+def abort_cases():
+    rng = np.random.default_rng(97)
+
+    # predictor or cross-color with a cached sub-image, subtract green, a main
+    # cache and three code groups, then bytes after the image
+    pixels = random_pixels(rng, 8 * 6, colors=9)
+    sub = ImageOptions(cache_bits=2, tokenizer=Tokenizer(lz77=False))
+    main = ImageOptions(cache_bits=3, entropy_bits=2, groups=lambda x, y: (x + 2 * y) % 3)
+    def modes(x, y):
+        return (5 * x + 3 * y) % 14
+
+    def multipliers(x, y):
+        return (29 * x + 7) & 255, (53 * y + 140) & 255, (11 * x + 17 * y + 200) & 255
+
+    spatial = (("predictor", Transform(PREDICTOR, bits=2, block=modes, options=sub)),
+               ("cross_color", Transform(CROSS_COLOR, bits=2, block=multipliers, options=sub)))
+    for name, transform in spatial:
+        add("abort_flush_" + name, "directed",
+            "8x6, %s with a 2-bit cache, subtract green, 3-bit cache, 3 groups, 16 bytes after"
+            % name.replace("_", "-"),
+            with_tail(encode(pixels, 8, 6, [transform, Transform(SUBTRACT_GREEN)], main), 16))
+
+    pixels = random_pixels(rng, 16 * 8, colors=7)
+    add("abort_pixels_16x8", "directed", "16x8, 4-bit cache and copies",
+        encode(pixels, 16, 8, [], ImageOptions(cache_bits=4)))
+
+    pixels = random_pixels(rng, 40 * 3, colors=6)
+    add("abort_width_40", "directed", "40x3, width field in the third beat",
+        encode(pixels, 40, 3))
+
+
+# A copy whose fault is found only after its last bit, with the packet cut 0
+# to 7 bytes after that bit
+def order_cases():
+    rng = np.random.default_rng(101)
+    width, height = 16, 8
+    tokens = [("literal", int(value)) for value in rng.integers(0, 1 << 32, 40, dtype=np.uint64)]
+    tokens.append(("copy", 3, 41 + 120))
+    tokens = fill_tokens(tokens, width * height, rng)
+    whole = encode(None, width, height, [], ImageOptions(tokens=tokens))
+    start_cut = copy_end_length(whole, webp_model.ERR_MALFORMED)
+
+    width, height = 64, 130
+    tokens = [("literal", int(value)) for value in rng.integers(0, 1 << 32, 64, dtype=np.uint64)]
+    tokens += [("copy", 4096, 1), ("copy", 4040, 121)]
+    tokens = fill_tokens(tokens, 8200, rng)
+    tokens.append(("copy", 8, 8193 + 120))
+    tokens = fill_tokens(tokens, width * height, rng)
+    distant = encode(None, width, height, [], ImageOptions(tokens=tokens))
+    distant_cut = copy_end_length(distant, webp_model.ERR_DISTANCE)
+
+    for extra in range(8):
+        add("order_copy_start_cut%d" % extra, "directed",
+            "copy from before pixel 0 at pixel 40, packet ends %d bytes after it" % extra,
+            whole[:start_cut + extra])
+
+    # each of these takes over 8,200 cycles, so only four cuts
+    for extra in (0, 2, 4, 7):
+        add("order_copy_8193_cut%d" % extra, "directed",
+            "copy at distance 8193 at pixel 8200, packet ends %d bytes after it" % extra,
+            distant[:distant_cut + extra])
+
+
+# =============================================================================
 # Output
 # =============================================================================
 
@@ -1605,6 +1688,8 @@ def main():
     truncated_cases()
     framing_cases()
     format_cases()
+    abort_cases()
+    order_cases()
 
     names = [case.name for case in CASES]
     assert len(names) == len(set(names))

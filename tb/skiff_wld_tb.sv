@@ -2300,6 +2300,449 @@ module skiff_wld_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Faults after an error or ABORT, and the order of faults
+  // ---------------------------------------------------------------------------
+
+  localparam int    SIZE_EXACT          = 0;
+  localparam int    SIZE_WHOLE_OR_ZERO  = 1;
+  localparam int    TREADY_LIMIT        = 4000;
+  localparam int    QUIET_CYCLES        = 200;
+  localparam int    FIRST_RELEASE       = 4;
+  localparam int    LAST_RELEASE        = 13;
+  localparam int    RESTART_CORE_CYCLES = 20;
+  localparam int    RESTART_FIRST_LEAD  = 8;
+  localparam int    RESTART_LAST_LEAD   = 2;
+  localparam int    FLUSH_SPACING       = 2;
+  localparam int    FLUSH_LEAD          = 19;
+  localparam int    FLUSH_SPAN          = 4;
+  localparam int    STALE_FIRST_LEAD    = 8;
+  localparam int    STALE_LAST_LEAD     = 22;
+  localparam int    WIDTH_SPACING       = 59;
+  localparam int    WIDTH_BEATS         = 3;
+  localparam int    WIDTH_DELAYS        = 3;
+  localparam int    WIDTH_STEP          = 12;
+  localparam int    ORDER_CUTS          = 8;
+  localparam string STALE_CASE          = "abort_pixels_16x8";
+  localparam string WIDTH_CASE          = "abort_width_40";
+
+  int    fault_points   = 0;
+  int    fault_failures = 0;
+  int    fault_hangs    = 0;
+  string fault_first    = "";
+  string point_problem  = "";
+  string point_result   = "";
+  bit    point_hung     = 0;
+
+  // Only the first problem of a point is kept, and each fault reports once
+  function automatic void point_fault(input string problem);
+    if (point_problem == "")
+      point_problem = problem;
+  endfunction
+
+  // Far above a decode of these small files, so that a hang costs little
+  function automatic longint point_limit();
+    return 6000 + 64 * longint'(u_source.beat_count) + 2 * longint'(u_sink.width * u_sink.height);
+  endfunction
+
+  function automatic logic [31:0] file_size();
+    return {2'b0, 14'(u_sink.height - 1), 2'b0, 14'(u_sink.width - 1)};
+  endfunction
+
+  task automatic end_point(input int fault, input string what);
+    fault_points++;
+    if (point_problem != "") begin
+      fault_failures++;
+      if (fault_first == "" || (point_hung && fault_hangs == 0))
+        fault_first = {what, ": ", point_problem};
+      if (point_hung)
+        fault_hangs++;
+      $display("%0.3f ns %s: fault %0d, %s: WRONG, %s", $realtime, test_name, fault, what,
+               point_problem);
+    end else begin
+      $display("%0.3f ns %s: fault %0d, %s: %s", $realtime, test_name, fault, what, point_result);
+    end
+    point_problem = "";
+    point_hung    = 0;
+  endtask
+
+  task automatic end_fault(input int fault, input string title);
+    string first = "first";
+
+    if (fault_hangs != 0)
+      first = "first hang";
+    if (fault_failures != 0)
+      fail($sformatf("fault %0d, %s: %0d of %0d points wrong, %0d with no event, %s %s", fault,
+                     title, fault_failures, fault_points, fault_hangs, first, fault_first));
+    else
+      $display("%s: fault %0d, %s: all %0d points right", test_name, fault, title, fault_points);
+    fault_points   = 0;
+    fault_failures = 0;
+    fault_hangs    = 0;
+    fault_first    = "";
+  endtask
+
+  task automatic open_point(input string name, input int spacing, input bit held);
+    clear_interrupts();
+    ahb_write(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+    source_spacing = spacing;
+    u_source.hold  = held;
+    open_case(name);
+    source_spacing       = 0;
+    u_sink.abort_allowed = 1;
+  endtask
+
+  task automatic wait_tready();
+    int waited = 0;
+
+    while (s_axis_tready !== 1'b1 && waited < TREADY_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (s_axis_tready !== 1'b1)
+      point_fault($sformatf("s_axis_tready still low %0d cycles after START", TREADY_LIMIT));
+  endtask
+
+  // A decode that never ends leaves the core busy, and only the core reset
+  // frees it for the next point.
+  task automatic recover_hang(input string what);
+    close_case();
+    u_source.hold = 0;
+    async_delay();
+    assert_resets(KIND_CORE);
+    release_resets(KIND_CORE);
+    wait_not_busy(what);
+    clear_interrupts();
+    wait_core(CACHE_CLEAR_CYCLES);
+  endtask
+
+  // The event comes once m_axis is closed and the input is read to its tlast
+  // beat, or left alone when no beat of it was taken. Nothing may follow it.
+  task automatic close_point(input string what, input int code, input int size_rule,
+                             input logic [31:0] size);
+    longint      waited = 0;
+    int          taken;
+    int          events = 0;
+    logic        irq_q;
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    logic [31:0] image_size;
+    logic [31:0] pixels;
+    string       closed = "open";
+
+    point_result = "";
+    while (!irq && waited < point_limit()) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!irq) begin
+      ahb_read(ADDR_STATUS, status);
+      if (u_sink.closed)
+        closed = "closed";
+      point_hung = 1;
+      point_fault({$sformatf("no event in %0d cycles, %0d of %0d beats taken, ", waited,
+                             u_source.accepted, u_source.beat_count),
+                   $sformatf("m_axis %s, s_axis_tready %b, STATUS %08h", closed, s_axis_tready,
+                             status)});
+      recover_hang(what);
+      return;
+    end
+
+    if (!u_sink.closed)
+      point_fault("event with m_axis still open");
+    if (u_source.accepted != 0 && !u_source.done)
+      point_fault($sformatf("event after %0d of %0d beats, short of the tlast beat",
+                            u_source.accepted, u_source.beat_count));
+    taken = u_source.accepted;
+
+    ahb_read(ADDR_STATUS, status);
+    ahb_read(ADDR_IRQ_STATUS, irq_status);
+    ahb_read(ADDR_IMAGE_SIZE, image_size);
+    ahb_read(ADDR_PIXELS, pixels);
+    if (status[0] !== 1'b0)
+      point_fault("STATUS.BUSY 1 after the event");
+    if (status[7:4] !== 4'(code))
+      point_fault($sformatf("STATUS.ERROR %0d, expected %0d", status[7:4], code));
+    if (irq_status[1:0] !== (code == 0 ? 2'b01 : 2'b10))
+      point_fault($sformatf("IRQ_STATUS %03b for code %0d", irq_status[2:0], code));
+    if (image_size !== size && !(size_rule == SIZE_WHOLE_OR_ZERO && image_size === 32'h0))
+      point_fault(size_rule == SIZE_WHOLE_OR_ZERO
+                  ? $sformatf("IMAGE_SIZE %08h, expected 0 or %08h", image_size, size)
+                  : $sformatf("IMAGE_SIZE %08h, expected %08h", image_size, size));
+    if (pixels !== 32'(u_sink.pixels))
+      point_fault($sformatf("PIXELS %0d, %0d seen on m_axis", pixels, u_sink.pixels));
+
+    // no second event, no beat taken after the first
+    clear_interrupts();
+    wait_fabric(2);
+    irq_q = irq;
+    if (irq_q)
+      events++;
+    repeat (QUIET_CYCLES) begin
+      @(posedge core_clk);
+      if (irq && !irq_q)
+        events++;
+      irq_q = irq;
+    end
+    if (events != 0)
+      point_fault("a second event");
+    if (u_source.accepted != taken)
+      point_fault($sformatf("%0d beats taken after the event", u_source.accepted - taken));
+    ahb_read(ADDR_IRQ_STATUS, irq_status);
+    if (irq_status !== 32'h0)
+      point_fault($sformatf("IRQ_STATUS %03b after the quiet window", irq_status[2:0]));
+    close_case();
+    u_source.hold = 0;
+
+    point_result = $sformatf("code %0d, %0d of %0d beats in, %0d pixels, IMAGE_SIZE %08h",
+                             status[7:4], taken, u_source.beat_count, pixels, image_size);
+  endtask
+
+  // 1. The ABORT's write and the release of the first beat start from one
+  // fabric_clk edge, so the beat is offered from a few core_clk edges before
+  // the ABORT's wait state ends to several after, and meets the first accepts.
+  // Beats taken then must be drained to tlast, with one event. The write takes
+  // 8 core_clk edges, so the releases cover edges -3 to 6 from its end.
+  task automatic first_beat_point(input int release_edges);
+    string       what;
+    logic [63:0] mark;
+    int          answered = 0;
+
+    open_point(TINY_CASE, 0, 1'b1);
+    write_start();
+    wait_tready();
+    @(posedge fabric_clk);
+    #(DRIVE_DELAY);
+    mark = core_cycles;
+    fork
+      begin
+        ahb_write(ADDR_CTRL, CTRL_ABORT);
+        answered = int'(core_cycles - mark);
+      end
+      begin
+        repeat (release_edges) @(posedge core_clk);
+        #(DRIVE_DELAY);
+        u_source.hold = 0;
+      end
+    join
+
+    // edge 1 is the first core_clk edge after the wait state
+    what = $sformatf("first beat offered at core edge %0d from the ABORT's wait state",
+                     release_edges + 1 - answered);
+    close_point(what, ERROR_ABORTED, SIZE_WHOLE_OR_ZERO, file_size());
+    end_point(1, what);
+  endtask
+
+  // After a core reset the decode waits for the cache clear, and the reader
+  // starts in the cycle the clear ends. The file is on offer from START on.
+  // The ABORT is written RESTART_FIRST_LEAD to RESTART_LAST_LEAD fabric
+  // cycles before s_axis_tready rises in the same decode left alone, which
+  // brings it to the parser around the reader's start, and the reset is
+  // released at either core_clk phase against fabric_clk.
+  task automatic reader_start_point(input int phase, input int abort_cycle, output int lead);
+    string  what;
+    real    mark_ns;
+
+    what = abort_cycle < 0 ? $sformatf("START after a core reset, phase %0d, alone", phase)
+                           : $sformatf("START after a core reset, phase %0d, ABORT at %0d",
+                                       phase, abort_cycle);
+    async_delay();
+    core_rst_n = 1'b0;
+    repeat (RESTART_CORE_CYCLES + phase) @(posedge core_clk);
+    #(DRIVE_DELAY);
+    core_rst_n = 1'b1;
+    mark_ns    = $realtime;
+    open_point(TINY_CASE, 0, 1'b0);
+    write_start_retry();
+
+    lead = 0;
+    if (abort_cycle < 0) begin
+      wait_tready();
+      lead = int'($floor(($realtime - mark_ns) / fabric_period));
+      close_point(what, 0, SIZE_EXACT, file_size());
+    end else begin
+      while ($realtime < mark_ns + real'(abort_cycle) * fabric_period)
+        @(posedge fabric_clk);
+      ahb_write(ADDR_CTRL, CTRL_ABORT);
+      close_point(what, ERROR_ABORTED, SIZE_WHOLE_OR_ZERO, file_size());
+    end
+    end_point(1, what);
+  endtask
+
+  task automatic fault_first_beats();
+    int lead;
+    int unused;
+
+    for (int release_edges = FIRST_RELEASE; release_edges <= LAST_RELEASE; release_edges++)
+      first_beat_point(release_edges);
+
+    for (int phase = 0; phase < 2; phase++) begin
+      reader_start_point(phase, -1, lead);
+      for (int early = RESTART_FIRST_LEAD; early >= RESTART_LAST_LEAD; early--)
+        reader_start_point(phase, lead - early, unused);
+    end
+    end_fault(1, "error or ABORT while the first beats are taken");
+  endtask
+
+  // 2. One beat every three cycles. The first beat is released at either
+  // core_clk phase against fabric_clk, because the bad window is one core
+  // cycle. The decode is first run alone for the fabric cycle of its first
+  // pixel beat, and the ABORT is then written around FLUSH_LEAD cycles before.
+  task automatic flush_decode(input string name, input int phase, input int abort_cycle,
+                              output int lead);
+    string  what;
+    real    mark_ns;
+    longint waited = 0;
+
+    what = abort_cycle < 0 ? $sformatf("%s, phase %0d, alone", name, phase)
+                           : $sformatf("%s, phase %0d, ABORT at fabric cycle %0d", name, phase,
+                                       abort_cycle);
+    open_point(name, FLUSH_SPACING, 1'b1);
+    write_start();
+    wait_tready();
+    @(posedge fabric_clk);
+    #(DRIVE_DELAY);
+    mark_ns = $realtime;
+    if (phase != 0) begin
+      @(posedge core_clk);
+      #(DRIVE_DELAY);
+    end
+    u_source.hold = 0;
+
+    lead = 0;
+    if (abort_cycle < 0) begin
+      while (u_sink.beats == 0 && !irq && waited < case_limit()) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      lead = int'($floor(($realtime - mark_ns) / fabric_period));
+      close_point(what, 0, SIZE_EXACT, file_size());
+    end else begin
+      repeat (abort_cycle) @(posedge fabric_clk);
+      ahb_write(ADDR_CTRL, CTRL_ABORT);
+      close_point(what, ERROR_ABORTED, SIZE_EXACT, file_size());
+    end
+    end_point(2, what);
+  endtask
+
+  task automatic fault_flush_start();
+    string names[2] = '{"abort_flush_predictor", "abort_flush_cross_color"};
+    int    lead;
+    int    unused;
+
+    foreach (names[i]) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        flush_decode(names[i], phase, -1, lead);
+        for (int offset = -FLUSH_SPAN; offset <= FLUSH_SPAN; offset++)
+          flush_decode(names[i], phase, lead - FLUSH_LEAD + offset, unused);
+      end
+    end
+    end_fault(2, "error or ABORT whose flush meets the main image's start");
+  endtask
+
+  // 3. Full rate. A whole decode leaves PIXELS at 128, then the same file is
+  // aborted lead fabric cycles before its first pixel beat would come.
+  task automatic stale_decode(input int abort_cycle, output int lead);
+    string  what;
+    real    mark_ns;
+    longint waited = 0;
+
+    what = abort_cycle < 0 ? "whole decode"
+                           : $sformatf("ABORT at fabric cycle %0d after START", abort_cycle);
+    open_point(STALE_CASE, 0, 1'b0);
+    write_start();
+    mark_ns = $realtime;
+
+    lead = 0;
+    if (abort_cycle < 0) begin
+      while (u_sink.beats == 0 && !irq && waited < case_limit()) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      lead = int'($floor(($realtime - mark_ns) / fabric_period));
+      close_point(what, 0, SIZE_EXACT, file_size());
+    end else begin
+      repeat (abort_cycle) @(posedge fabric_clk);
+      ahb_write(ADDR_CTRL, CTRL_ABORT);
+      close_point(what, ERROR_ABORTED, SIZE_EXACT, file_size());
+    end
+    end_point(3, what);
+  endtask
+
+  task automatic fault_stale_pixels();
+    int first;
+    int unused;
+
+    stale_decode(-1, first);
+    for (int lead = STALE_FIRST_LEAD; lead <= STALE_LAST_LEAD; lead++) begin
+      if (lead > STALE_FIRST_LEAD)
+        stale_decode(-1, unused);
+      stale_decode(first - lead, unused);
+    end
+    end_fault(3, "PIXELS after a decode that ends before its first pixel");
+  endtask
+
+  // 4. One beat every 60 cycles, ABORT after the third beat (bytes 16 to 23,
+  // the width field and the start of the height field) and before the fourth.
+  task automatic fault_width_alone();
+    string what;
+    int    waited;
+
+    for (int step = 0; step < WIDTH_DELAYS; step++) begin
+      what = $sformatf("ABORT %0d cycles after beat %0d", step * WIDTH_STEP, WIDTH_BEATS);
+      open_point(WIDTH_CASE, WIDTH_SPACING, 1'b0);
+      write_start();
+      waited = 0;
+      while (u_source.accepted < WIDTH_BEATS && waited < TREADY_LIMIT) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      wait_core(step * WIDTH_STEP);
+      ahb_write(ADDR_CTRL, CTRL_ABORT);
+      wait_core(SEEN_CORE_CYCLES);
+      if (u_source.accepted != WIDTH_BEATS)
+        point_fault($sformatf("%0d beats taken by the time the ABORT was seen, expected %0d",
+                              u_source.accepted, WIDTH_BEATS));
+      close_point(what, ERROR_ABORTED, SIZE_EXACT, 32'h0);
+      end_point(4, what);
+    end
+    end_fault(4, "IMAGE_SIZE after an ABORT between the width and height fields");
+  endtask
+
+  // 5. The packet ends 0 to 7 bytes after a faulty copy, and the copy's code
+  // (7 before the first pixel, 5 beyond the window) comes first in stream
+  // order. A copy beyond the window needs 8,200 pixels before it, so that
+  // file is cut at four points only.
+  task automatic order_point(input string name);
+    open_point(name, 0, 1'b0);
+    write_start();
+    close_point(name, u_sink.error_code, SIZE_EXACT, file_size());
+    end_point(5, name);
+  endtask
+
+  task automatic fault_copy_order();
+    int distant_cuts[4] = '{0, 2, 4, 7};
+
+    for (int cut = 0; cut < ORDER_CUTS; cut++)
+      order_point($sformatf("order_copy_start_cut%0d", cut));
+    foreach (distant_cuts[i])
+      order_point($sformatf("order_copy_8193_cut%0d", distant_cuts[i]));
+    end_fault(5, "copy fault in the last bytes of an early packet end");
+  endtask
+
+  // The watchdog counts from here, because this test can follow another in one run
+  task automatic test_faults();
+    watchdog_cycles = longint'(core_cycles) + 1000000;
+    power_on();
+    wait_core(CACHE_CLEAR_CYCLES);
+
+    fault_first_beats();
+    fault_flush_start();
+    fault_stale_pixels();
+    fault_width_alone();
+    fault_copy_order();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -2310,21 +2753,7 @@ module skiff_wld_tb;
     fabric_phase = 0.31 + 0.9 * real'(random_below(1000)) / 1000.0;
   endtask
 
-  initial begin
-    int seed;
-
-    if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 1.25;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    seed_random(seed);
-    plusargs_read = 1;
-
-    $display("%s: core_clk %0.3f ns, fabric_clk %0.3f ns from %0.3f ns, seed %0d", test_name,
-             core_period, fabric_period, fabric_phase, seed);
-
+  task automatic run_test();
     case (test_name)
       "workload":    test_workload();
       "transforms":  test_group("transforms");
@@ -2339,8 +2768,36 @@ module skiff_wld_tb;
       "mbist":       test_memory_bist();
       "mbist_fault": test_mbist_fault();
       "mbist_races": test_mbist_races();
+      "faults":      test_faults();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  // +test may list several tests, separated by commas, which run in turn
+  initial begin
+    int    seed;
+    int    first = 0;
+    string tests;
+
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.25;
+    if (!$value$plusargs("test=%s", tests))
+      tests = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    seed_random(seed);
+    plusargs_read = 1;
+
+    $display("%s: core_clk %0.3f ns, fabric_clk %0.3f ns from %0.3f ns, seed %0d", tests,
+             core_period, fabric_period, fabric_phase, seed);
+
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        test_name = tests.substr(first, i - 1);
+        first     = i + 1;
+        run_test();
+      end
+    end
 
     finish_bench();
   end

@@ -30,6 +30,7 @@ module stream_source (
   int errors       = 0;
   bit active       = 0;
   bit allowed      = 0;
+  bit hold         = 0;
   bit done         = 0;
   int unsigned random_state = 32'h1234_5678;
 
@@ -120,6 +121,7 @@ module stream_source (
 
   // With spacing set, each beat is offered only that many cycles after the
   // last one was taken, so the decoder empties its bit window at every beat.
+  // With hold set, no new beat is offered.
   always @(posedge clk) begin
     if (quiet_left > 0)
       quiet_left--;
@@ -136,7 +138,8 @@ module stream_source (
     if (!active) begin
       tvalid <= 1'b0;
     end else if (!tvalid || tready) begin
-      if (next_beat < beat_count && quiet_left == 0 && random_percent() >= gap_percent) begin
+      if (next_beat < beat_count && quiet_left == 0 && !hold &&
+          random_percent() >= gap_percent) begin
         tdata  <= words[next_beat + 1];
         {tlast, tkeep} <= framing_of(next_beat);
         tvalid <= 1'b1;
