@@ -430,9 +430,10 @@ module backref_engine
 
   assign cache_image_waiting = active_valid && active_cached_image && !error;
   assign cache_image_issue   = issue && active_cached_image;
-  // registered, the pixels of the image follow at least seven cycles later
+  // Registered, the pixels of the image follow at least seven cycles later.
+  // An image mark issued in the flush cycle starts nothing after the flush.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       main_image_start <= 1'b0;
     end else begin
       main_image_start <= issue && (active_kind == TOKEN_IMAGE) && (active_data[20:18] == DEST_MAIN);

@@ -118,9 +118,16 @@ module bit_reader (
   logic last_popped;
   logic active_next;
   logic last_next;
+  logic cancel_taken;
+
+  // A cancel drains instead once a beat of this packet is in, or is taken in
+  // the cancel's own cycle. A beat taken in that cycle keeps the reader active
+  // and tready opens again a cycle later, so the port's accept does not reach
+  // the tready register.
+  assign cancel_taken = cancel & (started | accept);
 
   assign last_popped = fifo_pop & head_last;
-  assign active_next = start | (active & ~cancel & ~drained);
+  assign active_next = start | (active & ~(cancel & ~started) & ~drained);
   assign last_next = ~start & (last_accepted | (accept & s_axis_tlast));
 
   always_ff @(posedge clk) begin
@@ -132,7 +139,7 @@ module bit_reader (
       draining <= 1'b0;
       finished <= 1'b0;
     end else begin
-      active <= active_next;
+      active <= active_next | (cancel & accept);
       last_accepted <= last_next;
       tready_q <= active_next & ~last_next & (fifo_count_next <= 2'd1);
       if (start) begin
@@ -143,7 +150,7 @@ module bit_reader (
         if (accept) begin
           started <= 1'b1;
         end
-        if (drain) begin
+        if (drain || cancel_taken) begin
           draining <= 1'b1;
         end
         if (last_popped) begin

@@ -22,6 +22,7 @@ module decoder_back
   input  logic              dec_flush,
   input  logic              cache_invalidate,
   output logic              back_idle,
+  output logic              engine_idle,
   output logic [15:0]       entropy_max,
   output logic              back_error,
   output logic [3:0]        back_error_code,
@@ -330,5 +331,7 @@ module decoder_back
                    chain_idle && output_idle;
     end
   end
+
+  assign engine_idle = backref_idle;
 
 endmodule

@@ -39,6 +39,7 @@ module decoder_front #(
   output logic [3:0]                  entropy_bits,
   output logic                        dec_flush,
   input  logic                        back_idle,
+  input  logic                        engine_idle,
   input  logic [15:0]                 entropy_max,
   input  logic                        back_error,
   input  logic [3:0]                  back_error_code,
@@ -95,6 +96,7 @@ module decoder_front #(
   logic [4:0]             descriptor_total;
   logic                   decode_start;
   logic                   decode_stop;
+  logic                   decode_clear;
   logic [25:0]            pixel_count;
   logic                   use_groups;
   logic [11:0]            group_width;
@@ -148,6 +150,7 @@ module decoder_front #(
     .dec_height_m1    (dec_height_m1),
     .dec_flush        (dec_flush),
     .back_idle        (back_idle),
+    .engine_idle      (engine_idle),
     .entropy_max      (entropy_max),
     .back_error       (back_error),
     .back_error_code  (back_error_code),
@@ -180,6 +183,7 @@ module decoder_front #(
     .descriptor_total (descriptor_total),
     .decode_start     (decode_start),
     .decode_stop      (decode_stop),
+    .decode_clear     (decode_clear),
     .pixel_count      (pixel_count),
     .use_groups       (use_groups),
     .group_width      (group_width),
@@ -203,6 +207,7 @@ module decoder_front #(
     .rst_n            (rst_n),
     .start            (decode_start),
     .stop             (decode_stop),
+    .clear            (decode_clear),
     .pixel_count      (pixel_count),
     .use_groups       (use_groups),
     .group_width      (group_width),
@@ -225,6 +230,7 @@ module decoder_front #(
     .window           (window[45:0]),
     .window_bits      (window_bits),
     .ended            (ended),
+    .overrun          (overrun_seen),
     .take_table       (take_table),
     .table_len        (table_len),
     .table_hold       (table_hold),

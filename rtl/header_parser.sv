@@ -22,6 +22,7 @@ module header_parser
   // back end
   output logic                                  dec_flush,
   input  logic                                  back_idle,
+  input  logic                                  engine_idle,
   input  logic [15:0]                           entropy_max,
   input  logic                                  back_error,
   input  logic [3:0]                            back_error_code,
@@ -62,6 +63,7 @@ module header_parser
   // symbol loop
   output logic                                  decode_start,
   output logic                                  decode_stop,
+  output logic                                  decode_clear,
   output logic [25:0]                           pixel_count,
   output logic                                  use_groups,
   output logic [11:0]                           group_width,
@@ -103,7 +105,8 @@ module header_parser
     DATA,
     FINISH,
     HALT,
-    HALT_WAIT
+    HALT_WAIT,
+    CHECK_WAIT
   } state_t;
 
   state_t state;
@@ -160,6 +163,7 @@ module header_parser
   // Image being read
   // ---------------------------------------------------------------------------
 
+  logic [13:0] read_width_m1;
   logic [11:0] frame_width;
   logic [14:0] frame_height;
   logic [2:0]  image_kind;
@@ -304,6 +308,7 @@ module header_parser
   // anything found in the zeros read there.
   logic        running;
   logic        fail;
+  logic        deferred;
   logic [3:0]  fail_code;
   logic        format_field;
   logic        format_bad;
@@ -338,26 +343,43 @@ module header_parser
   // waits also require the queue to have been empty one cycle earlier.
   logic tokens_were_empty;
   logic back_drained;
+  logic tokens_checked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tokens_were_empty <= 1'b0;
+      tokens_checked <= 1'b0;
     end else begin
       tokens_were_empty <= tokens_empty;
+      tokens_checked <= tokens_empty & engine_idle;
     end
   end
 
   assign back_drained = back_idle & tokens_empty & tokens_were_empty;
 
+  // A fault found by the front end after its first token stops the front end
+  // but keeps the tokens before it, and is reported once the engine has
+  // checked them, so that a copy fault among them comes first. The wait is on
+  // the engine and not on back_idle, because the transforms and the output of
+  // a cut image wait for pixels that never come.
   always_comb begin
     fail = 1'b0;
+    deferred = 1'b0;
     fail_code = ERROR_NONE;
     if (running) begin
-      if (state == HEADER && field_short && format_bad) begin
+      if (state == CHECK_WAIT) begin
+        if (back_error) begin
+          fail = 1'b1;
+          fail_code = back_error_code;
+        end else if (tokens_checked) begin
+          fail = 1'b1;
+          fail_code = dec_error_code;
+        end
+      end else if (state == HEADER && field_short && format_bad) begin
         fail = 1'b1;
         fail_code = ERROR_FORMAT;
       end else if (overrun || field_short) begin
-        fail = 1'b1;
+        deferred = 1'b1;
         fail_code = beat_malformed ? ERROR_MALFORMED : ERROR_TRUNCATED;
       end else if (dec_abort) begin
         fail = 1'b1;
@@ -369,22 +391,22 @@ module header_parser
         fail = 1'b1;
         fail_code = ERROR_WIDTH;
       end else if (state == TRANSFORM_KIND && field_ready && seen[transform_kind]) begin
-        fail = 1'b1;
+        deferred = 1'b1;
         fail_code = ERROR_MALFORMED;
       end else if (state == CACHE_BITS && field_ready && (field[3:0] == 4'd0 || field[3:0] > 4'd11)) begin
-        fail = 1'b1;
+        deferred = 1'b1;
         fail_code = ERROR_MALFORMED;
       end else if (state == MULTIPLY && multiplier == 15'd0 && image_kind != DEST_MAIN && product > 27'd4096) begin
-        fail = 1'b1;
+        deferred = 1'b1;
         fail_code = ERROR_SUBIMAGE;
       end else if (state == GROUP_CHECK && back_drained && ({1'b0, entropy_max} >= 17'(GROUPS))) begin
         fail = 1'b1;
         fail_code = ERROR_GROUPS;
       end else if (code_error || build_malformed || copy_error) begin
-        fail = 1'b1;
+        deferred = 1'b1;
         fail_code = ERROR_MALFORMED;
       end else if (build_overflow) begin
-        fail = 1'b1;
+        deferred = 1'b1;
         fail_code = ERROR_TABLE_POOL;
       end else if (back_error) begin
         fail = 1'b1;
@@ -404,19 +426,26 @@ module header_parser
 
   // The units stop one cycle after the error is seen, so the stop does not
   // hang off the error checks. Anything they emit in that cycle is flushed.
+  // A deferred fault stops them as well, but the token queue is cleared only
+  // with the error.
   logic halt_q;
+  logic stop_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       halt_q <= 1'b0;
+      stop_q <= 1'b0;
     end else begin
       halt_q <= fail;
+      stop_q <= fail | deferred;
     end
   end
 
-  assign reader_start = (state == WAIT_BACK) & back_idle;
-  assign halt = halt_q;
-  assign decode_stop = halt_q;
+  // An ABORT in the start cycle leaves the reader closed, so no beat is taken
+  assign reader_start = (state == WAIT_BACK) & back_idle & ~dec_abort;
+  assign halt = stop_q;
+  assign decode_stop = stop_q;
+  assign decode_clear = halt_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -483,15 +512,12 @@ module header_parser
             if (field_ready) begin
               header_field <= header_field + 4'd1;
               // the size is kept only when both fields are whole
-              if (header_field == 4'd6 && !field_short) begin
-                dec_width_m1 <= field[13:0];
+              if (header_field == 4'd6) begin
+                read_width_m1 <= field[13:0];
               end
-              if (header_field == 4'd7) begin
-                if (field_short) begin
-                  dec_width_m1 <= 14'd0;
-                end else begin
-                  dec_height_m1 <= field[13:0];
-                end
+              if (header_field == 4'd7 && !field_short) begin
+                dec_width_m1 <= read_width_m1;
+                dec_height_m1 <= field[13:0];
               end
               if (header_field == 4'd9) begin
                 frame_width <= dec_width_m1[11:0] + 12'd1;
@@ -765,8 +791,24 @@ module header_parser
             end
           end
 
+          // the error below ends the wait
+          CHECK_WAIT: begin
+          end
+
           default: state <= IDLE;
         endcase
+      end
+
+      // a deferred fault waits for the tokens read before it
+      if (deferred) begin
+        dec_error_code <= fail_code;
+        reader_drain <= 1'b0;
+        code_start <= 1'b0;
+        build_start <= 1'b0;
+        pool_clear <= 1'b0;
+        decode_start <= 1'b0;
+        image_push <= 1'b0;
+        state <= CHECK_WAIT;
       end
 
       // errors take over from whatever the step above set
@@ -775,8 +817,9 @@ module header_parser
         dec_error_code <= fail_code;
         // an output closed by the image's last beat gets no closing beat
         dec_flush <= !(image_done_seen || back_image_done);
-        reader_drain <= reader_started;
-        reader_cancel <= ~reader_started;
+        // the reader drains instead if a beat of the file is in
+        reader_drain <= 1'b0;
+        reader_cancel <= 1'b1;
         code_start <= 1'b0;
         build_start <= 1'b0;
         pool_clear <= 1'b0;

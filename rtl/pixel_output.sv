@@ -157,8 +157,10 @@ module pixel_output (
     end
   end
 
+  // A flush before the image's first beat clears the count, so a decode that
+  // stops before its main image starts does not report the previous image.
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n || start || (flush && first_beat && !back_image_done)) begin
       pixels_sent <= '0;
     end else if (out_accept) begin
       pixels_sent <= pixels_sent + {30'd0, m_axis_tkeep[7], m_axis_tkeep[0] && !m_axis_tkeep[7]};

@@ -11,6 +11,7 @@ module prefix_decoder #(
   // image control
   input  logic                                  start,
   input  logic                                  stop,
+  input  logic                                  clear,
   input  logic [25:0]                           pixel_count,
   input  logic                                  use_groups,
   input  logic [11:0]                           group_width,
@@ -39,6 +40,7 @@ module prefix_decoder #(
   input  logic [45:0]                           window,
   input  logic [7:0]                            window_bits,
   input  logic                                  ended,
+  input  logic                                  overrun,
   output logic                                  take_table,
   output logic [4:0]                            table_len,
   output logic                                  table_hold,
@@ -775,8 +777,8 @@ module prefix_decoder #(
 
   assign copy_too_long = (26'(copy_length) > remaining);
   assign copy_overflow = ((step == DIST_EXTRA) | fast_distance) & copy_too_long;
-  // A token read past the last byte is still queued, and the stop that
-  // follows one cycle later flushes it with the rest.
+  // A token read past the last byte still goes to the pending register, and
+  // the overrun or the stop that follows keeps it out of the queue.
   assign token_push = work & completes & (step != FIRST) & ~copy_overflow;
   // A fast distance with an entropy image needs a copy that fits, which ends
   // inside the image, so only the extra-bit step can overflow here. The pop
@@ -977,15 +979,17 @@ module prefix_decoder #(
   assign pending_token = (pending_kind != 2'd2) ? pending_payload :
                          {2'd0, (pending_value > 21'hFFFFF) ? 20'hFFFFF : pending_value[19:0], pending_payload[12:0]};
 
+  // The queue keeps the tokens before a stop for the back end's checks until
+  // the clear.
   assign token_pop = tok_valid & tok_ready;
-  assign queue_push = pending_valid | image_push;
+  assign queue_push = (pending_valid & ~stop & ~overrun) | image_push;
   assign push_slot = token_count - 3'(token_pop);
   assign count_after_pop = token_count - 3'(token_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       token_count <= 3'd0;
-    end else if (stop) begin
+    end else if (clear) begin
       token_count <= 3'd0;
     end else begin
       token_count <= queue_push ? count_after_pop + 3'd1 : count_after_pop;

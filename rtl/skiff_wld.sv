@@ -248,6 +248,7 @@ module skiff_wld #(
   logic [3:0]                   entropy_bits;
   logic                         dec_flush;
   logic                         back_idle;
+  logic                         engine_idle;
   logic [15:0]                  entropy_max;
   logic                         back_error;
   logic [3:0]                   back_error_code;
@@ -326,6 +327,7 @@ module skiff_wld #(
     .entropy_bits    (entropy_bits),
     .dec_flush       (dec_flush),
     .back_idle       (back_idle),
+    .engine_idle     (engine_idle),
     .entropy_max     (entropy_max),
     .back_error      (back_error),
     .back_error_code (back_error_code),
@@ -364,6 +366,7 @@ module skiff_wld #(
     .dec_flush        (dec_flush),
     .cache_invalidate (cache_invalidate),
     .back_idle        (back_idle),
+    .engine_idle      (engine_idle),
     .entropy_max      (entropy_max),
     .back_error       (back_error),
     .back_error_code  (back_error_code),

@@ -110,9 +110,10 @@ module xform_chain
     end
   end
 
-  // Units out of the chain are not started and stay idle.
+  // Units out of the chain are not started and stay idle. A start that meets
+  // the flush is dropped with the routing.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       unit_start <= '0;
     end else begin
       for (int u = 0; u < 4; u++) begin
