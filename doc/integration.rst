@@ -41,7 +41,8 @@ notes say so.
 ========================
 
 The block needs two clocks, asynchronous to each other: ``core_clk`` at 800 MHz
-and ``fabric_clk`` at 400 MHz, both on the south edge. ``fabric_clk`` must be
+and ``fabric_clk`` at 400 MHz, both on the south edge. ``fabric_clk`` may run
+at 0.4 to 1 times the ``core_clk`` frequency (320 to 800 MHz). ``fabric_clk`` must be
 the clock of the AHB-Lite fabric that drives the register port. In scan shift
 the tester drives both at 100 MHz. The MBIST mode uses the functional
 frequencies. The block assumed 33 ps of setup and 8 ps of hold uncertainty at

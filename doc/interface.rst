@@ -75,8 +75,9 @@ ended.
 
 The reset ports reach ``s_axis_tready``, ``m_axis_tvalid``, ``hreadyout`` and
 ``hresp`` through one gate each, which forces the handshake while the reset is
-low. These four port-to-port paths are timed with the budgets of both ports and
-no exception. The release of ``fabric_rst_n`` is timed to every register of the
+low. The two paths from ``fabric_rst_n`` are timed with the budgets of both
+ports. The two from ``core_rst_n`` are not timed, because both handshakes fall
+asynchronously when the reset is asserted. The release of ``fabric_rst_n`` is timed to every register of the
 register file. ``core_rst_n`` is timed to one release register, which resets
 the core logic one cycle later.
 
@@ -132,7 +133,7 @@ write, including one in the cycle just before. Table 2 gives the responses.
    * - Transfer
      - Response
    * - ``hsize`` other than word (2)
-     - ERROR, no effect
+     - ERROR at once, also to CTRL, no effect
    * - read of any address
      - OKAY, zero wait. Write-only and unmapped addresses read 0.
    * - write to IRQ_STATUS or IRQ_ENABLE
@@ -206,8 +207,8 @@ bits. Bits not listed read 0 and ignore writes.
      - 0
      - pixels sent on ``m_axis`` by the last decode, low 32 bits
 
-CTRL acts on each bit written as 1. A write with exactly one bit set is answered
-as follows:
+CTRL ignores bits 31:3 and acts on each of bits 2:0 written as 1. A write with
+exactly one of them set is answered as follows:
 
 * START: ERROR if BUSY or MBIST_BUSY is 1 or the core side is seen in reset,
   else OKAY, and BUSY is set.
@@ -224,7 +225,8 @@ set is answered ERROR and does nothing.
 
 BUSY reads 1 from an accepted START until the decode's DONE or ERROR event sets
 IRQ_STATUS, and also while the core reports a decode in progress, which covers
-the time after a fabric reset. In the cycle in which a decode's event is set,
+the time after a fabric reset. A held event counts as work in progress, so BUSY
+reads 1 until it is raised. In the cycle in which a decode's event is set,
 BUSY reads 0 unless a new START has been accepted since. MBIST_BUSY works the
 same way for MBIST runs, including runs started by ``test_mbist`` and runs
 requested by the pin but still waiting for a decode to end.
@@ -248,8 +250,11 @@ lowest-numbered failing macro, or 0.
 
 A decode that ends with code 0 sets IRQ_STATUS.DONE, one that ends with any
 other code sets IRQ_STATUS.ERROR, and the end of an MBIST run sets
-IRQ_STATUS.MBIST_DONE. Each is set within five ``fabric_clk`` cycles of the
-event in the core (two ``core_clk`` cycles to send it and the synchronizer).
+IRQ_STATUS.MBIST_DONE. A decode's event arises in the core within 3 ``core_clk``
+cycles of the end of the decode (Skiff-WLD Specification, section 8.3), or
+within 8 after a malformed beat that follows a complete image. Each event is
+set within five ``fabric_clk`` cycles of the event in the core (two
+``core_clk`` cycles to send it and the synchronizer).
 ``irq`` is high when any IRQ_STATUS bit is set together with its IRQ_ENABLE
 bit, and follows them one ``fabric_clk`` cycle later from a register. It is a
 level and stays high until software clears the bits or their enables. An event
@@ -293,7 +298,8 @@ takes up to four of its cycles.
        command accepted before the reset was seen is lost with the reset. BUSY
        or MBIST_BUSY then reads 0 and no event is raised.
    * - START or MBIST_START while ``fabric_rst_n`` is low
-     - not taken (section 5.1).
+     - not taken (section 5.1). A CTRL write cut by ``fabric_rst_n`` may or may
+       not take effect.
    * - Transfer in the first cycle after a reset ends
      - served normally. After ``fabric_rst_n``, a command reaches the core once
        the core has seen the release. After ``core_rst_n``, START is answered
@@ -323,7 +329,7 @@ takes up to four of its cycles.
    * - ABORT that reaches the core while its START still waits there (behind
        a pin-started run)
      - the START is dropped and one ERROR event with code 9 is raised, with
-       IMAGE_SIZE and PIXELS 0.
+       IMAGE_SIZE and PIXELS 0. No input is read and no closing beat is sent.
    * - IRQ_STATUS write of 1 in the cycle in which the same bit is set by an event
      - the set wins, and the bit stays 1.
    * - IRQ_STATUS read in the cycle in which an event sets a bit

@@ -62,6 +62,10 @@ to each other, and both are driven at 100 MHz by the tester in scan shift.
    ``fabric_clk``  2.5 ns (400 MHz)      10 ns         AHB-Lite registers, ``irq``
    ==============  ====================  ============  ===========================
 
+``fabric_clk`` may run at 0.4 to 1 times the ``core_clk`` frequency (320 to
+800 MHz with ``core_clk`` at 800 MHz). The re-send of an event across a fabric
+reset (section 5.2) and the order of commands rely on that range.
+
 Each domain has one active-low reset port, ``core_rst_n`` and ``fabric_rst_n``.
 The SoC asserts it asynchronously and releases it synchronously to the port's
 own clock, with both clocks running. Apart from the reset synchronizers, every
@@ -690,9 +694,9 @@ bitstream gives them. Predictor modes 14 and 15 predict as mode 0, as the
 reference decoder does. The palette transform reads the palette once for every
 output pixel, so a bundled image (two to eight pixels in each decoded pixel)
 stalls the decoder while its pixels are expanded, at one output pixel a cycle.
-The predictor needs the row above from the row macros. A predictor image whose
-rows are narrower than about 16 pixels therefore waits at each row until the
-row above has been written, and one 2 pixels wide loses one cycle a row.
+The predictor needs the row above from the row macros, so a predictor row takes
+at least about 10 cycles (7 for a row of one pixel). Rows narrower than about
+12 pixels therefore run below one pixel a cycle.
 
 Sub-image macros 0 to 2 hold the cross-color multipliers (green-to-red,
 green-to-blue, red-to-blue), one byte a block and 16 blocks a word. Macro 3 holds
@@ -771,8 +775,9 @@ simulation and the sign-off configuration use these models.
 
 A decode ends with one code, readable in ``STATUS.ERROR``. Table 9 lists them.
 When a file has several faults, the first found in stream order is reported. A
-copy that both starts before the first pixel of its image and reaches beyond
-the window is reported as code 7.
+wrong version is reported before a width over 2,048. A copy that starts before
+the first pixel of its image or runs past its last, and also reaches beyond
+the window, is reported as code 7.
 
 .. list-table:: Table 9. Error codes
    :header-rows: 1
@@ -788,7 +793,8 @@ the window is reported as code 7.
    * - 2
      - image width over 2,048 pixels
    * - 3
-     - more than ``GROUPS`` prefix-code groups
+     - more than ``GROUPS`` prefix-code groups, found when the entropy image
+       is complete
    * - 4
      - an entropy, predictor or cross-color sub-image over 4,096 blocks
    * - 5
@@ -866,8 +872,8 @@ same way at both streams:
   ``tlast`` = 1, ``tkeep`` = 0x00 and ``tdata`` = 0, and with ``tuser`` = 1 if no
   pixel of the image was sent.
 
-The decode ends, and its event is raised, when both streams are closed. This
-holds for a normal end too. DONE is raised only after the last pixel beat has
+The decode ends, and its event is raised, when both streams are closed and any
+cache clear of section 6.5 has finished. This holds for a normal end too. DONE is raised only after the last pixel beat has
 been accepted and the input has been read up to its ``tlast`` beat. An ABORT
 that reaches the core before the decode has ended gives code 9, even when the
 last pixel beat has already been accepted, and no closing beat is then sent.
@@ -905,7 +911,7 @@ open misses of the requirements:
   falls to 0.5 pixels a cycle.
 * A bundled palette image stalls while each decoded pixel is expanded
   (section 6.6).
-* A predictor image with rows narrower than about 16 pixels waits for the row
+* A predictor image with rows narrower than about 12 pixels waits for the row
   above (section 6.6).
 
 The cache-hit case is shown by ``copy_pixels_per_cycle`` in the workload run
@@ -939,15 +945,19 @@ cycles of that domain after assertion and 4 to 5 after release.
        runs, and a run starts if ``test_mbist`` is high (section 11).
      - From when the reset is seen, BUSY and MBIST_BUSY read 0, START and
        MBIST_START get ERROR, and no event is raised for the lost work.
-       IRQ_STATUS, IRQ_ENABLE and the result fields keep their values.
+       IRQ_STATUS, IRQ_ENABLE and the result fields keep their values. An
+       event sent before the fabric side sees the reset may be raised or lost,
+       and is never raised twice.
    * - ``fabric_rst_n`` alone
      - The decode or MBIST run goes on to its end. Its event is held and raised
        once the fabric reset is seen released. An event sent within 15 cycles
        before the reset was seen is sent again after the release.
-     - All registers take their reset values, ``irq`` is low, ``hreadyout`` is
-       high and ``hresp`` low at once, and no transfer is accepted. After
-       release, BUSY or MBIST_BUSY reads 1 while the core reports work in
-       progress, and the held event then sets IRQ_STATUS as usual.
+     - All registers take their reset values, ``hreadyout`` is high and
+       ``hresp`` low at once, ``irq`` is low from the next ``fabric_clk`` edge,
+       and no transfer is accepted. After release, BUSY or MBIST_BUSY reads 1
+       while the core reports work in progress, and the held event then sets
+       IRQ_STATUS as usual. A held event counts as work in progress, so BUSY
+       reads 1 until it is raised.
    * - both
      - as ``core_rst_n`` alone
      - all registers take their reset values
@@ -1222,13 +1232,21 @@ its runs, which ``design.json`` names with their plusargs.
        cycles over the allowance of table 7 give ``short_copy_cost``, and last
        a 1,024 x 1,025 image whose bottom row copies from one and two rows up
        with their first pixels past pixel 2^20
-   * - ``+test=errors``
+   * - ``+test=errors,faults``
      - every error code 1 to 8 with both streams closed after each, files that
        fill the table pool exactly at ``GROUPS`` = 8 and as computed for 4 and
        one that overflows it by two entries, beats with a hole in ``tkeep``, a
        low byte cleared, and partial and empty beats without ``tlast``
        (code 7), files cut inside the RIFF and ``VP8L`` size fields (code 8,
-       IMAGE_SIZE 0), an ABORT in mid-decode (code 9), then a good image
+       IMAGE_SIZE 0), an ABORT in mid-decode (code 9), then a good image.
+       Then ``faults``: an ABORT swept across the first beats, across the
+       release of a START held by the cache clear, across the main image's
+       start with a predictor and with a cross-color transform, and between the
+       width and height fields, and a packet that ends within 7 bytes of a copy
+       from before the first pixel (code 7) or over 8,192 pixels back
+       (code 5). Each point must end with one event, the right code, PIXELS
+       equal to the pixels sent, and the input drained to ``tlast`` only when
+       a beat was taken
    * - ``+test=stalls +seed=7``
      - random gaps on ``s_axis_tvalid`` and stalls on ``m_axis_tready``, input
        96% starved, then three files sent one beat every 100 cycles, so the bit
