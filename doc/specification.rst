@@ -1244,7 +1244,10 @@ its runs, which ``design.json`` names with their plusargs.
        start with a predictor and with a cross-color transform, and between the
        width and height fields, and a packet that ends within 7 bytes of a copy
        from before the first pixel (code 7) or over 8,192 pixels back
-       (code 5). Each point must end with one event, the right code, PIXELS
+       (code 5), and bad copies queued behind a long copy, so that the engine
+       checks them after the front end has found a later fault (a sub-image
+       or entropy image over 4,096 blocks, a transform given twice, 12 cache
+       bits, a copy past the image's end). Each point must end with one event, the right code, PIXELS
        equal to the pixels sent, and the input drained to ``tlast`` only when
        a beat was taken
    * - ``+test=stalls +seed=7``

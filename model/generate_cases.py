@@ -1573,6 +1573,70 @@ def order_cases():
             distant[:distant_cut + extra])
 
 
+# A faulty copy queued behind a long copy, so the engine checks it a thousand
+# cycles or more after it was read, and a later fault that the front end finds
+# meanwhile. A sub-image holds at most 4,096 pixels, so a copy in one that goes
+# past the window starts before its first pixel, and only the main image can
+# hold a code-5 copy. Each file is also written with the copy mended, which
+# must give the later fault's own code.
+def late_order_cases():
+    rng = np.random.default_rng(103)
+
+    # 256x260: 3-bit blocks give a 32x33 sub-image, 2-bit blocks 64x65 = 4,160
+    width, height = 256, 260
+    sub_pixels = 32 * 33
+    flat = [0xFF000000] * (width * height)
+    long_copy = sub_pixels - 16
+    one_back = writer.distance_code_for(1, 32)
+    main_tokens = [("literal", 0xFF000000)]
+    for position in range(1, width * height, 4096):
+        main_tokens.append(("copy", min(4096, width * height - position),
+                            writer.distance_code_for(1, width)))
+
+    def files(distance_code):
+        sub = ImageOptions(tokens=[("literal", 0xFF000100), ("copy", long_copy, one_back),
+                                   ("copy", 15, distance_code)])
+        late = Transform(PREDICTOR, bits=3, block=lambda x, y: 1, options=sub)
+        again = Transform(PREDICTOR, bits=3, block=lambda x, y: 1)
+        cross = Transform(CROSS_COLOR, bits=2, block=lambda x, y: (0, 0, 0))
+        main = ImageOptions(tokens=main_tokens)
+        entropy = ImageOptions(tokens=main_tokens, entropy_bits=2, groups=lambda x, y: 0)
+        cache = ImageOptions(tokens=main_tokens, cache_bits=12)
+        return (
+            ("order_late_start_size", "then cross-color of 2-bit blocks, 4,160 blocks",
+             webp_model.ERR_SUBIMAGE, encode(flat, width, height, [late, cross], main)),
+            ("order_late_start_entropy", "then an entropy image of 2-bit blocks, 4,160 blocks",
+             webp_model.ERR_SUBIMAGE, encode(flat, width, height, [late], entropy)),
+            ("order_late_start_repeat", "then the predictor again",
+             webp_model.ERR_MALFORMED, encode(flat, width, height, [late, again], main)),
+            ("order_late_start_cache", "then a main cache of 12 bits",
+             webp_model.ERR_MALFORMED, encode(flat, width, height, [late], cache)),
+        )
+
+    # the copy starts one pixel before pixel 0
+    mended = files(one_back)
+    for (name, purpose, code, data), (_, _, _, good) in zip(files(120 + long_copy + 2), mended):
+        assert webp_model.decode(good).error == code, name
+        add(name, "directed",
+            "256x260, predictor sub-image copy from before pixel 0 after a %d-pixel copy, %s"
+            % (long_copy, purpose), data)
+
+    # 64x130: copy at distance 8193 at pixel 8200, right behind two long copies
+    width, height = 64, 130
+    head = [("literal", int(value)) for value in rng.integers(0, 1 << 32, 64, dtype=np.uint64)]
+    head += [("copy", 4096, 1), ("copy", 4040, 121)]
+    tail = [("literal", 0xFF102030), ("copy", 200, 121)]
+
+    def distant(distance_code):
+        tokens = head + [("copy", 8, distance_code)] + tail
+        return encode(None, width, height, [], ImageOptions(tokens=tokens))
+
+    assert webp_model.decode(distant(121)).error == webp_model.ERR_MALFORMED
+    add("order_late_8193_past_end", "directed",
+        "copy at distance 8193 at pixel 8200 after copies of 4096 and 4040 pixels, "
+        "then a copy of 200 from pixel 8209 of 8320", distant(8193 + 120))
+
+
 # =============================================================================
 # Output
 # =============================================================================
@@ -1690,6 +1754,7 @@ def main():
     format_cases()
     abort_cases()
     order_cases()
+    late_order_cases()
 
     names = [case.name for case in CASES]
     assert len(names) == len(set(names))

@@ -2712,21 +2712,37 @@ module skiff_wld_tb;
   // (7 before the first pixel, 5 beyond the window) comes first in stream
   // order. A copy beyond the window needs 8,200 pixels before it, so that
   // file is cut at four points only.
-  task automatic order_point(input string name);
+  task automatic order_point(input int fault, input string name);
     open_point(name, 0, 1'b0);
     write_start();
     close_point(name, u_sink.error_code, SIZE_EXACT, file_size());
-    end_point(5, name);
+    end_point(fault, name);
   endtask
 
   task automatic fault_copy_order();
     int distant_cuts[4] = '{0, 2, 4, 7};
 
     for (int cut = 0; cut < ORDER_CUTS; cut++)
-      order_point($sformatf("order_copy_start_cut%0d", cut));
+      order_point(5, $sformatf("order_copy_start_cut%0d", cut));
     foreach (distant_cuts[i])
-      order_point($sformatf("order_copy_8193_cut%0d", distant_cuts[i]));
+      order_point(5, $sformatf("order_copy_8193_cut%0d", distant_cuts[i]));
     end_fault(5, "copy fault in the last bytes of an early packet end");
+  endtask
+
+  // 6. A faulty copy waits behind a copy of 1,040 pixels or more while the
+  // front end reads on to a fault of its own, and the copy's code must win:
+  // 7 from before pixel 0 of a predictor image, then a cross-color or entropy
+  // image over 4,096 blocks (4), the predictor given again or a main cache of
+  // 12 bits (7, which shows no order), and 5 at distance 8,193 in the main
+  // image, then a copy past its last pixel (7).
+  task automatic fault_late_copy_order();
+    string names[5] = '{"order_late_start_size", "order_late_start_entropy",
+                        "order_late_start_repeat", "order_late_start_cache",
+                        "order_late_8193_past_end"};
+
+    foreach (names[i])
+      order_point(6, names[i]);
+    end_fault(6, "copy fault checked after a later fault of the front end");
   endtask
 
   // The watchdog counts from here, because this test can follow another in one run
@@ -2740,6 +2756,7 @@ module skiff_wld_tb;
     fault_stale_pixels();
     fault_width_alone();
     fault_copy_order();
+    fault_late_copy_order();
   endtask
 
   // ---------------------------------------------------------------------------
