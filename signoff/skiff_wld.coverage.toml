@@ -18,7 +18,7 @@ reason = "13 states in 4 bits: the state register only takes named states, so no
 [[coverage.exclude]]
 module = "header_parser"
 text   = ["default: state <= IDLE;"]
-reason = "23 states in 5 bits: state and after_multiply only take named states, so no input reaches the default arm"
+reason = "24 states in 5 bits: state and after_multiply only take named states, so no input reaches the default arm"
 
 [[coverage.exclude]]
 module = "table_builder"
