@@ -35,6 +35,7 @@ module front_harness
   output logic [3:0] entropy_bits,
   output logic dec_flush,
   input logic back_idle,
+  input logic engine_idle,
   input logic [15:0] entropy_max,
   input logic back_error,
   input logic [3:0] back_error_code,
@@ -55,6 +56,8 @@ module front_harness
   input logic [GROUPS/2-1:0][127:0] table_rd
 );
 
+  // The back end's inputs are left free, engine_idle with back_idle and
+  // back_error, so the order holds whatever the back end does.
   decoder_front #(.GROUPS(GROUPS)) u_decoder_front (.*);
 
   // set by a flush or reset, cleared when the back end takes an image token

@@ -1,5 +1,5 @@
 # ==============================================================================
-# parser.ys : back_idle after a flush or reset changes no output
+# parser.ys : idles after a flush or reset change no output
 # ==============================================================================
 
 read_slang --top parser_harness -G ALTERNATE=0 ../../rtl/skiff_pkg.sv ../../rtl/sync_2ff.sv ../../rtl/core_control.sv ../../rtl/code_reader.sv ../../rtl/table_builder.sv ../../rtl/header_parser.sv parser_harness.sv

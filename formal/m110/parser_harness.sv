@@ -1,5 +1,5 @@
 // =============================================================================
-// parser_harness.sv : header parser and core control, back_idle replaceable
+// parser_harness.sv : header parser and core control, idles replaceable
 // =============================================================================
 
 module parser_harness
@@ -17,6 +17,7 @@ module parser_harness
   output logic [13:0] dec_height_m1,
   output logic dec_flush,
   input logic back_idle,
+  input logic engine_idle,
   input logic [15:0] entropy_max,
   input logic back_error,
   input logic [3:0] back_error_code,
@@ -49,6 +50,7 @@ module parser_harness
   output logic [4:0] descriptor_total,
   output logic decode_start,
   output logic decode_stop,
+  output logic decode_clear,
   output logic [25:0] pixel_count,
   output logic use_groups,
   output logic [11:0] group_width,
@@ -89,7 +91,8 @@ module parser_harness
   output logic [31:0] held_pixels,
   output logic held_mbist_fail,
   output logic [4:0] held_mbist_macro,
-  input logic back_idle_alternate
+  input logic back_idle_alternate,
+  input logic engine_idle_alternate
 );
 
   logic dec_start;
@@ -97,12 +100,14 @@ module parser_harness
 
   core_control u_core_control (.*);
 
-  // The engine's idle may differ in the two cycles after a flush or reset, so
-  // the registered back_idle may differ in the second and third.
+  // The engine's idle may differ in the two cycles after a flush or reset,
+  // where engine_idle is replaced, so the registered back_idle may differ in
+  // the second and third.
   logic quiet_1;
   logic quiet_2;
   logic quiet_3;
   logic replace;
+  logic replace_engine;
 
   always_ff @(posedge clk) begin
     quiet_1 <= dec_flush || !rst_n;
@@ -111,9 +116,11 @@ module parser_harness
   end
 
   assign replace = ALTERNATE && (quiet_2 || quiet_3);
+  assign replace_engine = ALTERNATE && (quiet_1 || quiet_2);
 
   header_parser #(.GROUPS(GROUPS)) u_header_parser (
-    .back_idle (replace ? back_idle_alternate : back_idle),
+    .back_idle   (replace ? back_idle_alternate : back_idle),
+    .engine_idle (replace_engine ? engine_idle_alternate : engine_idle),
     .*
   );
 

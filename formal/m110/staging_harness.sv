@@ -54,6 +54,7 @@ module staging_harness
   logic [3:0]                 entropy_bits;
   logic                       dec_flush;
   logic                       back_idle;
+  logic                       engine_idle;
   logic                       back_error;
   logic [3:0]                 back_error_code;
   logic                       group_req;
@@ -83,7 +84,6 @@ module staging_harness
   logic [7:0]        window_we;
   logic [7:0][7:0]   window_addr;
   logic [7:0][127:0] window_wd;
-  logic              engine_idle;
 
   backref_engine #(.MAIN_CREDITS(8)) u_engine (
     .clk, .rst_n, .flush (dec_flush), .tok_valid, .tok_ready, .tok_kind, .tok_argb,
@@ -162,6 +162,7 @@ module staging_harness
   localparam logic [4:0] PARSE_DATA        = 5'd19;
   localparam logic [4:0] PARSE_HALT        = 5'd21;
   localparam logic [4:0] PARSE_HALT_WAIT   = 5'd22;
+  localparam logic [4:0] PARSE_CHECK_WAIT  = 5'd23;
   localparam logic [3:0] BUILD_SCAN        = 4'd8;
   localparam logic [3:0] BUILD_PASS_END    = 4'd9;
 
@@ -170,6 +171,7 @@ module staging_harness
   logic [3:0] build_state;
   logic       running;
   logic       halting;
+  logic       stopping;
   logic       code_start;
   logic       reader_done;
   logic       loop_busy;
@@ -184,6 +186,7 @@ module staging_harness
   assign build_state = u_front.u_header_parser.u_table_builder.state;
   assign running     = u_front.u_header_parser.running;
   assign halting     = u_front.u_header_parser.halt_q;
+  assign stopping    = u_front.u_header_parser.stop_q;
   assign code_start  = u_front.u_header_parser.code_start;
   assign reader_done = u_front.u_header_parser.u_code_reader.done;
   assign word_index  = u_front.u_header_parser.u_code_reader.word_index;
@@ -197,11 +200,12 @@ module staging_harness
 
   // parser sequencing
   always_comb begin
-    assert (parse_state <= PARSE_HALT_WAIT);
+    assert (parse_state <= PARSE_CHECK_WAIT);
     assert (parse_state != PARSE_MULTIPLY || u_front.u_header_parser.after_multiply == PARSE_CACHE_FLAG ||
             u_front.u_header_parser.after_multiply == PARSE_CODES_WAIT);
     assert (parse_state == PARSE_IDLE || parse_state == PARSE_HALT || parse_state == PARSE_HALT_WAIT || running);
     assert (!halting || (parse_state == PARSE_HALT && !running && u_front.u_header_parser.settle == 2'd3));
+    assert (!stopping || halting || (parse_state == PARSE_CHECK_WAIT && running));
     assert (!dec_flush || halting);
     assert (!u_front.u_header_parser.image_push ||
             (parse_state == PARSE_DATA && u_front.u_header_parser.decode_start));
@@ -212,23 +216,26 @@ module staging_harness
             (parse_state == PARSE_IDLE || parse_state == PARSE_WAIT_BACK || parse_state == PARSE_HALT)));
   end
 
-  // symbol loop only while the image data is read
+  // Symbol loop only while the image data is read. The units stop on stop_q,
+  // which a deferred fault raises without halt_q and leaves in CHECK_WAIT.
   always_comb begin
     assert (!u_front.u_prefix_decoder.entry_valid ||
             (u_front.u_prefix_decoder.step_valid && u_front.u_prefix_decoder.step <= 3'd4));
     assert (!(u_front.u_prefix_decoder.step_valid && u_front.u_prefix_decoder.step <= 3'd3) ||
             u_front.u_prefix_decoder.follow_step <= 3'd3);
-    assert (!loop_busy || parse_state == PARSE_DATA || halting);
-    assert (!u_front.u_prefix_decoder.image_done || parse_state == PARSE_DATA || parse_state == PARSE_HALT);
+    assert (!loop_busy || parse_state == PARSE_DATA || stopping);
+    assert (!u_front.u_prefix_decoder.image_done || parse_state == PARSE_DATA || parse_state == PARSE_HALT ||
+            parse_state == PARSE_CHECK_WAIT);
     assert (!u_front.u_header_parser.decode_start || !loop_busy);
   end
 
-  // code reader and table builder only while codes are read
+  // Code reader and table builder only while codes are read. A code fault is
+  // deferred, so the reader stops in CHECK_WAIT and its last write lands there.
   always_comb begin
-    assert (read_state == 4'd0 || parse_state == PARSE_CODE_READ || halting);
+    assert (read_state == 4'd0 || parse_state == PARSE_CODE_READ || stopping);
     assert (build_state == 4'd0 || parse_state == PARSE_CODE_BUILD || halting);
     assert (!u_front.u_header_parser.u_code_reader.stage_ce || parse_state == PARSE_CODE_READ ||
-            parse_state == PARSE_HALT);
+            parse_state == PARSE_HALT || parse_state == PARSE_CHECK_WAIT);
     assert (!u_front.u_header_parser.u_table_builder.stage_ce || parse_state == PARSE_CODE_BUILD ||
             parse_state == PARSE_HALT);
   end
