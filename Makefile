@@ -11,7 +11,7 @@ include flow/handoff.mk
 include scripts/netlist_sim/netlist_sim.mk
 
 .PHONY: ci cases test-model bench mutants early signoff signoff-steps clean picture four-state clock-report \
-        signoff-run signoff-ir-mbist check-final formal-m110 entropy-rate mbist-races \
+        signoff-run signoff-ir-mbist check-final formal-m110 formal-m100 entropy-rate mbist-races \
         tracker-sim
 
 # ------------------------------------------------------------------------------
@@ -141,6 +141,25 @@ formal-m110:
 	cd formal/m110 && sby -f -d ../../$(FORMAL_M110)/staging_cover staging.sby cover
 	cd formal/m110 && sby -f -d ../../$(FORMAL_M110)/march_prove march.sby prove
 	cd formal/m110 && sby -f -d ../../$(FORMAL_M110)/march_cover march.sby cover
+
+# ------------------------------------------------------------------------------
+# Proofs of mutant 100 (about 2 minutes, one solver process at a time)
+# ------------------------------------------------------------------------------
+
+FORMAL_M100 = build/formal/m100
+
+# The control tasks carry a wrong claim or a mutation that reaches the ports,
+# and pass only when their check fails.
+formal-m100:
+	mkdir -p $(FORMAL_M100)
+	$(PYTHON) formal/m100/mutate.py rtl/bit_reader.sv $(FORMAL_M100)/bit_reader_m100.sv
+	$(PYTHON) formal/m100/mutate.py --control rtl/bit_reader.sv $(FORMAL_M100)/control/bit_reader_m100.sv
+	cd formal/m100 && sby -f -d ../../$(FORMAL_M100)/reader_prove reader.sby prove
+	cd formal/m100 && sby -f -d ../../$(FORMAL_M100)/reader_control reader.sby control
+	cd formal/m100 && sby -f -d ../../$(FORMAL_M100)/reader_start_control reader.sby start_control
+	cd formal/m100 && sby -f -d ../../$(FORMAL_M100)/front_prove front.sby prove
+	cd formal/m100 && sby -f -d ../../$(FORMAL_M100)/front_control front.sby control
+	cd formal/m100 && sby -f -d ../../$(FORMAL_M100)/front_cover front.sby cover
 
 # ------------------------------------------------------------------------------
 # Full sign-off
