@@ -2591,7 +2591,6 @@ module skiff_wld_tb;
                               output int lead);
     string  what;
     real    mark_ns;
-    longint waited = 0;
 
     what = abort_cycle < 0 ? $sformatf("%s, phase %0d, alone", name, phase)
                            : $sformatf("%s, phase %0d, ABORT at fabric cycle %0d", name, phase,
@@ -2608,6 +2607,16 @@ module skiff_wld_tb;
     end
     u_source.hold = 0;
 
+    lead_or_abort(what, abort_cycle, mark_ns, lead);
+    end_point(2, what);
+  endtask
+
+  // A whole decode measures the fabric cycles from mark_ns to its first
+  // pixel beat; otherwise the decode is aborted abort_cycle cycles in.
+  task automatic lead_or_abort(input string what, input int abort_cycle, input real mark_ns,
+                               output int lead);
+    longint waited = 0;
+
     lead = 0;
     if (abort_cycle < 0) begin
       while (u_sink.beats == 0 && !irq && waited < case_limit()) begin
@@ -2621,7 +2630,6 @@ module skiff_wld_tb;
       ahb_write(ADDR_CTRL, CTRL_ABORT);
       close_point(what, ERROR_ABORTED, SIZE_EXACT, file_size());
     end
-    end_point(2, what);
   endtask
 
   task automatic fault_flush_start();
@@ -2644,7 +2652,6 @@ module skiff_wld_tb;
   task automatic stale_decode(input int abort_cycle, output int lead);
     string  what;
     real    mark_ns;
-    longint waited = 0;
 
     what = abort_cycle < 0 ? "whole decode"
                            : $sformatf("ABORT at fabric cycle %0d after START", abort_cycle);
@@ -2652,19 +2659,7 @@ module skiff_wld_tb;
     write_start();
     mark_ns = $realtime;
 
-    lead = 0;
-    if (abort_cycle < 0) begin
-      while (u_sink.beats == 0 && !irq && waited < case_limit()) begin
-        @(posedge core_clk);
-        waited++;
-      end
-      lead = int'($floor(($realtime - mark_ns) / fabric_period));
-      close_point(what, 0, SIZE_EXACT, file_size());
-    end else begin
-      repeat (abort_cycle) @(posedge fabric_clk);
-      ahb_write(ADDR_CTRL, CTRL_ABORT);
-      close_point(what, ERROR_ABORTED, SIZE_EXACT, file_size());
-    end
+    lead_or_abort(what, abort_cycle, mark_ns, lead);
     end_point(3, what);
   endtask
 
