@@ -14,28 +14,21 @@ M7 for signals, with one M7 track in three left free for the SoC, and M8 and
 M9 for its supply. Ports and registers are specified in the Skiff-WLD
 Interface, and behaviour, limits and budgets in the Skiff-WLD Specification.
 
-The figures in these notes come from run P16, the build of commit c7019b7,
-and its sign-off on the run's final database (the ``eco`` variant). P16
-builds release 1.1, which follows release 1.0 (commit d4cdd83, run P12).
-Its checkout was moved to commit 3d6ada6 during the clock tree stage.
-That commit changes only the compile options of the netlist simulations,
-so the RTL, constraints and flow are those of c7019b7. One
-``make signoff`` built the layout, ran the hold ECO stage on it, which
-brought the fast-corner hold of the routed layout back above zero with four
-threshold swaps, and judged the result. Its sign-off reads SIGNOFF OPEN:
-every check passes and one goal is open, so the block is not signed off. The
-MBIST sequence, the hand-off views and their load test come from the same
-run's steps. Section 9 lists what P16 misses.
+The figures in these notes come from run P18, the build of commit 72fc3f2,
+and its sign-off on the run's final database (the ``eco`` variant). P18
+builds release 1.3. Its checkout was moved to commit b0fdc7b after
+placement. The commits in between change only the testbench, the documents
+and a coverage reason, so the RTL, constraints and flow are those of
+72fc3f2. One ``make signoff`` built the layout, ran the hold ECO stage on
+it, which raised the worst fast-corner hold from +6.26 ps to +10.26 ps in
+the stage's own timing with three threshold swaps, and judged the result.
+Its sign-off reads SIGNOFF OPEN: every check passes and one goal is open,
+so the block is not signed off. The MBIST sequence, the hand-off views and
+their load test come from the same run's steps. Section 9 lists what P18
+misses.
 
-Run P17 (commit abd0e84, the same design) ran the hold ECO stage again on
-P16's routed database, aimed at 12 ps of hold instead of 5 ps, and judged
-the result with the same ``make signoff``. Its 18 threshold swaps keep
-every cell's footprint and every wire, and raise the worst fast-corner hold
-from +5.2 ps to +10.8 ps. P17 builds release 1.2. Its sign-off and steps
-read the figures of tables 1 to 8 again: the clock report, power, IR drop,
-the MBIST sequence, the hand-off views' load test and the stream port
-timing are P16's to the last digit given here. Where P17 differs, these
-notes say so.
+Releases 1.0 to 1.2 hold the five decoder faults that commit 72fc3f2 mends
+(section 9) and should not be used.
 
 2 Clocks and port timing
 ========================
@@ -57,44 +50,47 @@ the ports are clocked at about the block's mean arrival. Signals that meet the
 block at a port are expected from a register near that edge.
 
 Table 1 gives the budgets with the clock arrival at the block's own port
-registers, from the clock report of P16 (``scripts/clock_report.tcl`` on the
+registers, from the clock report of P18 (``scripts/clock_report.tcl`` on the
 extracted final layout). These arrivals count from the clock pin and include
 the ``BUFx2_ASAP7_75t_R`` that the block's constraints put on the pin and the
 5% derates.
 
-.. table:: Table 1. Port budgets and clock arrival at the port registers, run P16
+.. table:: Table 1. Port budgets and clock arrival at the port registers, run P18
 
    ===============================  ==============  ======  =========  ===============  ===============
    Ports                            Clock           Budget  Registers  SS mean, spread  FF mean, spread
                                                     (ns)               (ps)             (ps)
    ===============================  ==============  ======  =========  ===============  ===============
-   ``s_axis_t*`` inputs             ``core_clk``    0.5     160        437.0, 26.1      279.1, 25.6
-   ``s_axis_tready``                ``core_clk``    0.5     1          417.3            260.1
-   ``m_axis_t*`` outputs            ``core_clk``    0.45    75         420.2, 18.1      269.0, 17.7
-   ``m_axis_tready``                ``core_clk``    0.45    185        418.3, 18.1      267.0, 17.8
+   ``s_axis_t*`` inputs             ``core_clk``    0.5     162        473.7, 44.1      319.1, 43.8
+   ``s_axis_tready``                ``core_clk``    0.5     1          475.8            321.2
+   ``m_axis_t*`` outputs            ``core_clk``    0.45    75         419.4, 10.5      270.3, 10.1
+   ``m_axis_tready``                ``core_clk``    0.45    185        416.0, 27.2      266.4, 26.9
    ``core_rst_n``                   ``core_clk``    0.5
-   AHB-Lite inputs                  ``fabric_clk``  1.1     27         105.0, 3.5       59.7, 3.7
-   AHB-Lite outputs, ``irq``        ``fabric_clk``  1.1     3          104.5, 1.3       59.2, 1.5
+   AHB-Lite inputs                  ``fabric_clk``  1.1     27         113.7, 3.7       64.9, 3.7
+   AHB-Lite outputs, ``irq``        ``fabric_clk``  1.1     4          113.2, 0.6       64.4, 0.7
    ``fabric_rst_n``                 ``fabric_clk``  1.1
    test ports                       see the         4.0
                                     Interface
-   all ``core_clk`` registers       ``core_clk``            9,309      409.0, 58.1      255.6, 58.5
-   all ``fabric_clk`` registers     ``fabric_clk``          110        105.6, 4.5       60.4, 4.7
+   all ``core_clk`` registers       ``core_clk``            9,325      408.6, 102.8     257.3, 96.3
+   all ``fabric_clk`` registers     ``fabric_clk``          110        113.4, 4.3       64.5, 4.1
    ===============================  ==============  ======  =========  ===============  ===============
 
-At the slow corner the registers of ``m_axis`` and ``s_axis_tready`` sit
-within 11.2 ps of the mean of all ``core_clk`` registers, the pixel outputs
-being the furthest. The mean of the ``s_axis`` input registers lies 28.0 ps
-after that of all ``core_clk`` registers. The registers of the
-AHB-Lite port sit within 1.1 ps of the ``fabric_clk`` mean. The 20 SRAM clock
-pins arrive within 20 ps of the mean of the registers at the other end of
-their paths at the slow corner (-13.5 ps for ``u_subimage_ram[3]`` to
-+13.3 ps for ``u_table_ram[3]``), which the clock report checks.
+At the slow corner the registers of ``m_axis`` sit within 10.8 ps of the
+mean of all ``core_clk`` registers, the pixel outputs being the furthest.
+The ``s_axis`` registers are clocked late: the mean of the input registers
+lies 65.1 ps after that of all ``core_clk`` registers, and the
+``s_axis_tready`` register 67.2 ps after it. Sign-off's clock check, in its
+own timing, puts the latest of them (``u_bit_reader.fifo_data[65]``) 61.9 ps
+after the mean, under its limit of 62.5 ps. The registers of the AHB-Lite
+port sit within 0.3 ps of the ``fabric_clk`` mean. The 20 SRAM clock pins
+arrive within 20 ps of the mean of the registers at the other end of their
+paths at the slow corner (-19.1 ps for ``u_subimage_ram[3]`` to +12.4 ps
+for ``u_window_ram[0]``), which the clock report checks.
 
 The timing models give the insertion delay from an ideal edge at the pin, as
-clock tree paths: 288.1 to 355.3 ps for a rising ``core_clk`` at the slow
-corner and 184.9 to 248.0 ps at the fast corner, and 58.2 to 66.2 ps and 38.5
-to 45.2 ps for ``fabric_clk`` (P16's models). The SoC must time the block with
+clock tree paths: 282.7 to 391.2 ps for a rising ``core_clk`` at the slow
+corner and 186.2 to 286.1 ps at the fast corner, and 61.3 to 69.4 ps and 41.3
+to 47.7 ps for ``fabric_clk`` (P18's models). The SoC must time the block with
 propagated clocks, because with an ideal clock OpenSTA takes this insertion
 out of every arc of the model (section 8.2). The clock pins should be driven
 by a strong buffer close to the pin, since the models do not follow the slew
@@ -168,10 +164,10 @@ centre of each group.
 Every pin's layer and position is given in ``doc/skiff_wld_pins.csv``, which
 ``scripts/pin_table.tcl`` (``make pin-table``) exported from the final
 database of run P12 (``6_final.odb``). The table exported in the same way from
-P16's final database has the same 284 rows, as had those of P11's final
-database and of the placed database of run P8, so no pin has moved since P8
-and the file is kept. In P16's final database all 284 signal pins are placed
-FIRM.
+P18's final database has the same 284 rows, as had those of the final
+databases of P11 and P16 and of the placed database of run P8, so no pin has
+moved since P8 and the file is kept. In P18's final database all 284 signal
+pins are placed FIRM.
 
 The north edge has no pins. ``core_clk`` and ``core_rst_n`` sit a little west of
 the middle of the south edge, where the clock tree starts. ``core_rst_n`` gates
@@ -184,7 +180,7 @@ without a register, and the west side has the tighter budget.
 M7 tracks run north-south at a pitch of 0.064 um from x = 0.016 um, 5,562 of
 them across the block. Every third track, at x = 0.016 + 0.192 k um (k = 0 to
 1,853), is free over the full height of the block for SoC buses that cross it,
-which is 1,854 tracks. The LEF abstract of P16 leaves these tracks open and
+which is 1,854 tracks. The LEF abstract of P18 leaves these tracks open and
 obstructs the rest of M1 to M7. M8 and M9 carry the block's supply grid and
 must not be used for SoC signals over the block.
 
@@ -199,7 +195,7 @@ of 0.064 um.
 6 Supplies
 ==========
 
-``VDD`` and ``VSS`` are pins on the block's M9 straps, 33 for each in P16,
+``VDD`` and ``VSS`` are pins on the block's M9 straps, 33 for each in P18,
 1.6 um wide at a pitch of 10.8 um, which run north-south over the core from
 y = 1.07 um to y = 221.41 um. The LEF abstract gives their positions. The SoC
 must land its supply on every strap.
@@ -207,7 +203,7 @@ must land its supply on every strap.
 6.1 Power
 ---------
 
-Table 3 gives the power that sign-off measured on P16 at the typical corner
+Table 3 gives the power that sign-off measured on P18 at the typical corner
 (0.70 V), with parasitics extracted from the final layout and the switching
 activity of two testbench runs. The workload run (``+test=workload``) decodes
 the ten images of the sustained workload one after another, and the power is
@@ -215,13 +211,13 @@ averaged over the window that the testbench reports for them. The MBIST run
 (``+test=mbist``) is averaged over a window inside group G1, the eight window
 macros, which is the heaviest group at ``GROUPS`` = 8.
 
-.. table:: Table 3. Power, run P16, typical corner (mW, estimates)
+.. table:: Table 3. Power, run P18, typical corner (mW, estimates)
 
    ==============================  ==================  =====  ======  =====  ==========  =============
    Activity                        Window (ns)         Total  Macros  Clock  Sequential  Combinational
    ==============================  ==================  =====  ======  =====  ==========  =============
-   workload, ten images            2,802 to 73,778     107.9  85.0    11.3   9.3         2.3
-   MBIST, group G1                 62,032 to 65,201    108.0  86.1    11.6   9.4         0.9
+   workload, ten images            2,802 to 73,778     108.3  85.0    11.6   9.3         2.3
+   MBIST, group G1                 62,032 to 65,201    108.4  86.1    12.0   9.4         0.9
    ==============================  ==================  =====  ======  =====  ==========  =============
 
 The macro figures hold the specification's estimate of 39.3 mW for the 20
@@ -239,34 +235,37 @@ drop from its bumps down to the M9 pins adds to the block's. If the SoC holds
 the sum to 3%, table 4 gives what is left to its grid. The drop along a strap
 between the SoC's landing points falls in the SoC's share.
 
-.. table:: Table 4. Static IR drop, run P16 (estimates, typical-only macro views)
+.. table:: Table 4. Static IR drop, run P18 (estimates, typical-only macro views)
 
    ===============  ===============  ================  =========================  ============================
    Activity         VDD drop         VSS drop          Left to the SoC at 0.70 V  Left to the SoC at 0.63 V
    ===============  ===============  ================  =========================  ============================
-   workload         5.86 mV (0.84%)  8.50 mV (1.21%)   15.1 mV VDD, 12.5 mV VSS   13.0 mV VDD, 10.4 mV VSS
-   MBIST, G1        5.83 mV (0.83%)  8.20 mV (1.17%)   15.2 mV VDD, 12.8 mV VSS   13.1 mV VDD, 10.7 mV VSS
+   workload         6.12 mV (0.87%)  8.95 mV (1.28%)   14.9 mV VDD, 12.0 mV VSS   12.8 mV VDD, 9.9 mV VSS
+   MBIST, G1        6.09 mV (0.87%)  8.95 mV (1.28%)   14.9 mV VDD, 12.0 mV VSS   12.8 mV VDD, 9.9 mV VSS
    ===============  ===============  ================  =========================  ============================
 
 In both runs the worst VSS point is the ``core_clk`` clock buffer
-``clkbuf_leaf_27_core_clk_regs`` at (74.8, 51.3) um and the worst VDD point
-the ``core_clk`` clock buffer ``clkbuf_6_63_0_core_clk_regs`` at (281.0,
-159.0) um. VSS leaves the SoC the smaller share, 10.4 mV at the slow corner's
-supply on the workload.
+``clkbuf_6_45_0_core_clk_regs`` at (281.0, 91.3) um and the worst VDD point
+the clock relay buffer ``clkbuf_macro_18_relay_1`` at (281.0, 159.0) um.
+Both lie in the column of clock buffers at x = 281 um, beside
+``u_subimage_ram[2]`` and ``u_subimage_ram[3]``, where the rows end short of
+the macros and their rails are fed from the west end only. VSS leaves the
+SoC the smaller share, 9.9 mV at the slow corner's supply on the workload.
 
-Record I1 of the run log traced the VSS figure on P13's layout and P16's
-floorplan. The worst VSS points lie on the top VSS rail of the rows under the
-SRAM columns, at y = 51.3 um. The rows and the core grid's M5 straps both end
-about 2 um below the macros, where the SRAM grid's halo begins, and pdngen
-places no via where a strap ends on a rail. That rail therefore has a via to
-the M5 straps at 33 of its 66 crossings, and none under the macro columns
-over stretches of up to 43 um, so the cells of that row under a column draw
-their ground current along the M1 and M2 rail. The VDD rail below it has all
-66 vias. A grid whose core straps stop 1.5 um below the macros gives that VSS
-rail a via at all 66 crossings at floorplan, but it has not been placed,
-routed or judged by sign-off. The worst VDD points lie in the column of clock
-buffers at x = 281 um, where the rows end short of ``u_subimage_ram[2]`` and
-the rails are fed from their west end only.
+Record I1 of the run log traced P16's worst VSS figure (8.50 mV) on P13's
+layout and P16's floorplan. There the worst VSS points lay on the top VSS
+rail of the rows under the SRAM columns, at y = 51.3 um. The rows and the
+core grid's M5 straps both end about 2 um below the macros, where the SRAM
+grid's halo begins, and pdngen places no via where a strap ends on a rail.
+That rail therefore has a via to the M5 straps at 33 of its 66 crossings,
+and none under the macro columns over stretches of up to 43 um, so the cells
+of that row under a column draw their ground current along the M1 and M2
+rail. The VDD rail below it has all 66 vias. A grid whose core straps stop
+1.5 um below the macros gives that VSS rail a via at all 66 crossings at
+floorplan, but it is not part of this build (section 9). The worst VDD
+points lay in the same column of clock buffers at x = 281 um as P18's. P18
+has P16's grid, and on the workload its drop on that VSS rail is 3.83 mV at
+worst.
 
 7 Memory BIST run sequence
 ==========================
@@ -305,7 +304,7 @@ After a run the block clears its color cache (2,048 ``core_clk`` cycles) before
 the next decode reads input. Macro numbers are in the Skiff-WLD Specification,
 section 7.
 
-Both sequences were run as written above on P16's routed netlist
+Both sequences were run as written above on P18's routed netlist
 (``6_final.v``) with ``make mbist-sequence``, in one simulation after both
 resets at their minimum length: first from the test ports, then over
 AHB-Lite. The ASAP7 cells are modelled from their Liberty functions and the
@@ -315,7 +314,7 @@ ports runs from the ``core_clk`` edge after ``test_mbist`` rises to the edge
 at which ``test_mbist_done`` is seen high, and the count over AHB-Lite from
 the end of the MBIST_START write to the edge at which ``irq`` is seen high.
 
-.. table:: Table 5. MBIST run sequence on P16's routed netlist
+.. table:: Table 5. MBIST run sequence on P18's routed netlist
 
    ==========================  =====  ===========================  ==============================  ======
    Macro held stuck            Group  Test ports                   AHB-Lite                        Result
@@ -330,10 +329,10 @@ the end of the MBIST_START write to the edge at which ``irq`` is seen high.
 
 Every run ends within 57% of the limit. Macro numbers 9 and 18 set every bit of
 ``test_mbist_macro`` between them. ``make mbist-sim`` runs the testbench's own
-MBIST cycle count (25,622 cycles on P16's routed netlist) and then this
+MBIST cycle count (25,622 cycles on P18's routed netlist) and then this
 sequence, and the sign-off steps run it. The sign-off's gate-level runs of the
 testbench's MBIST cases, clean and with ``u_table_ram[1]`` (macro 1, G0) or
-``u_window_ram[5]`` held stuck, also passed on P16's final netlist from all
+``u_window_ram[5]`` held stuck, also passed on P18's final netlist from all
 four start states.
 
 8 Hand-off views
@@ -406,55 +405,55 @@ a signal pin, when no M7 channel is free, when a port path is missing, or when
 the fast clock-to-output is not below the slow one, which is what a model
 written with both corners loaded shows.
 
-On P16's views the test found 284 signal pins, ``VDD`` and ``VSS`` as
+On P18's views the test found 284 signal pins, ``VDD`` and ``VSS`` as
 supplies and 1,854 free M7 channels, and passed.
 
 The target then times the same ports on the final layout with the sign-off
 constraints of ``func``, one corner a session. Table 7 gives its slack
 against the port budgets.
 
-.. table:: Table 7. Stream port slack against the budgets, run P16 (ps)
+.. table:: Table 7. Stream port slack against the budgets, run P18 (ps)
 
    ======  ================  ================  ================  ================
    Corner  ``m_axis_tdata``  ``m_axis_tdata``  ``s_axis_tdata``  ``s_axis_tdata``
            setup             hold              setup             hold
    ======  ================  ================  ================  ================
-   slow    568.6             107.0             324.9             116.6
-   fast    659.0             54.9              530.8             28.5
+   slow    567.2             111.9             114.6             201.0
+   fast    660.0             59.8              452.9             57.0
    ======  ================  ================  ================  ================
 
 Table 8 compares the timing models with the layout at the same ports.
 Clock-to-output is the worst bit's arrival at ``m_axis_tdata`` after the
 ``core_clk`` edge at the pin, at 10 fF. Setup and hold are those of
 ``s_axis_tdata`` against that edge, without uncertainty. The latest output is
-``m_axis_tdata[5]`` at the slow corner. At the fast corner it is
-``m_axis_tdata[8]`` in the models and with the sign-off constraints, and
-``m_axis_tdata[5]`` on the layout without drivers or derates. The worst setup
-is that of ``s_axis_tdata[24]`` in every column.
+``m_axis_tdata[12]`` at the slow corner and ``m_axis_tdata[13]`` at the fast
+corner, in every column. The worst setup is that of ``s_axis_tdata[34]``,
+except in the models and on the layout without drivers or derates at the
+slow corner, where it is that of ``s_axis_tdata[13]``.
 None of these paths passes through a macro, so they do not rest on the
 typical-only macro views.
 
-.. table:: Table 8. Stream port timing of P16, models against the layout (ps)
+.. table:: Table 8. Stream port timing of P18, models against the layout (ps)
 
    ======  ==================================  =========  ================  ===============
    Corner  Figure                              Models     Layout, no        Layout, sign-off
                                                           drivers or        constraints
                                                           derates
    ======  ==================================  =========  ================  ===============
-   slow    clock-to-output, latest             512.3      512.9             607.5
-   slow    clock-to-output, earliest           451.2      429.8             467.0
-   slow    setup                               2.4        2.4               -17.0
-   slow    hold                                136.2      136.2             227.4
-   fast    clock-to-output, latest             323.2      323.7             363.5
-   fast    clock-to-output, earliest           290.5      277.2             283.8
-   fast    setup                               -71.3      -71.3             -69.3
-   fast    hold                                145.7      145.7             184.4
+   slow    clock-to-output, latest             514.2      514.9             608.2
+   slow    clock-to-output, earliest           457.8      435.9             471.6
+   slow    setup                               197.2      197.2             194.0
+   slow    hold                                46.3       46.3              142.6
+   fast    clock-to-output, latest             324.2      324.7             364.5
+   fast    clock-to-output, earliest           296.8      283.3             289.2
+   fast    setup                               -3.7       -3.7              6.6
+   fast    hold                                112.7      112.7             156.4
    ======  ==================================  =========  ================  ===============
 
 The models match the layout timed as they were written, to within 1 ps,
 except for the earliest clock-to-output. The models give every output its
-latest path, so their earliest output change comes 21.4 ps late at the slow
-corner and 13.3 ps late at the fast corner. Hold at an SoC register fed by
+latest path, so their earliest output change comes 21.9 ps late at the slow
+corner and 13.5 ps late at the fast corner. Hold at an SoC register fed by
 ``m_axis`` needs that much margin, or flat timing with the netlist and SPEF.
 The sign-off column is later by the ``BUFx2_ASAP7_75t_R`` on the clock pin
 and the 5% derates, which the SoC replaces with its own clock driver and
@@ -463,30 +462,30 @@ derates.
 9 Known misses
 ==============
 
-P16 and P17 are not signed off. P17's sign-off reads::
+P18 is not signed off. Its sign-off reads::
 
    SIGNOFF OPEN skiff_wld (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Every check passes, and the one open item is the goal of table 9, the same
-goal that keeps release 1.0 from sign-off. The release run on the same
-database reads SIGNOFF FAIL on that goal alone, with every other check
-passing. Setup is met by +5.5 ps at the
-slow corner, from the prefix decoder's read-select register ``read_macro[1]``
-to the group tracker's head register ``head_y[5]``, by +26.9 ps on the symbol
-loop into the table addresses and enables (the enable of ``u_table_ram[2]``
-at worst) and by +31.9 ps on the ``fabric_rst_n`` input into its
-synchronizer. Hold is met by +10.8 ps at the fast corner in P17, from
-``u_subimage_store.subimage_wd[259]`` into write data of
-``u_subimage_ram[2]`` (P16: +5.2 ps, from the MBIST register
-``u_mbist_tables.test_active[3]`` into the enable of ``u_table_ram[3]``).
-Paths through a macro, the symbol loop and those hold paths among them, are
-estimates on the typical-only macro views. The flow's own report read
--5.5 ps of hold on that enable in the routed layout; P16's hold ECO stage
-mended it with four threshold swaps, and P17's with 18. The ``rtl`` check
-passes on the final netlist, with 20 of its compare points left to random
-runs (below).
+goal that keeps releases 1.0 to 1.2 from sign-off. The release run on the
+same database reads SIGNOFF FAIL on that goal alone, with every other check
+passing. Setup is met by +16.7 ps at the slow corner, on the recovery
+of the ``fabric_rst_n`` input into its synchronizer ``u_fabric_reset_sync``,
+by +21.4 ps on the symbol loop, from the read data of ``u_table_ram[0]``
+into the address of ``u_table_ram[1]``, and by +39.9 ps on the worst path
+into a register, from ``m_axis_tready`` into the pixel count
+``u_pixel_output.pixels_sent[28]``. Hold is met by +10.3 ps at the fast
+corner, from ``u_subimage_store.subimage_wd[298]`` into write data of
+``u_subimage_ram[2]``. Paths through a macro, the symbol loop and that hold
+path among them, are estimates on the typical-only macro views. At the
+typical corner setup is met by +54.7 ps and hold by +21.9 ps, and at the
+fast corner setup by +75.0 ps, both setup figures on the same
+``fabric_rst_n`` path. The hold ECO stage's three threshold swaps lie on the
+enable and write enable of ``u_table_ram[3]``. The ``rtl`` check passes on
+the final netlist, with 20 of its compare points left to random runs
+(below).
 
-.. table:: Table 9. Open item of P16's and P17's sign-off
+.. table:: Table 9. Open item of P18's sign-off
 
    =====================================  ======================================================  ==========
    Item                                   Figure                                                  Limit
@@ -494,16 +493,20 @@ runs (below).
    goal ``bench_copy_pixels_per_cycle``   0.9168 on the workload                                  at least 1
    =====================================  ======================================================  ==========
 
-The earlier builds' faults stay fixed in P16: copies run decodes
+The earlier builds' faults stay fixed in P18: copies run decodes
 ``copy_large_1024x1025`` (1,049,600 pixels, with copies reaching past pixel
 2^20) without error on the RTL and on both netlists (design review, B1), and
 ``bench_short_copy_cost`` reads 0.9844 with the one-step copy, within its
-goal of 1. P16 is also the first layout with the fix of design review
-finding S1, a fault of release 1.0: with a slow input, a file with an entropy
-image could be decoded with the group count read before its last
-entropy-image pixel was stored, which gives wrong pixels or a missed error
-code 3. P16's bench, with the cases of findings S1 and S2, passes on the RTL
-and on both netlists.
+goal of 1. P18 is also the first layout with the mends of commit 72fc3f2,
+for five decoder faults of releases 1.0 to 1.2. An error or ABORT in the
+cycles in which the first input beats were taken, or one whose flush met
+the start of the main image, could leave the decoder hung or end the decode
+wrongly. PIXELS kept the previous decode's count after a decode that ended
+before its first pixel, and IMAGE_SIZE kept the width alone after an ABORT
+between the width and height fields. A fault that the front end found could
+be reported ahead of a copy fault before it in stream order. P18's bench,
+with the faults run that covers these cases, passes on the RTL and on both
+netlists.
 
 The following misses are known at the hand-off:
 
@@ -514,41 +517,42 @@ The following misses are known at the hand-off:
   that read every green code once missed the symbol loop at placement (runs
   T3, T4 and T6). The sustained rate of 0.6038 pixels a cycle meets its goal
   of 0.5.
-* Setup at the slow corner is met by +5.5 ps, thinner than P13's +18.5 ps.
-  Hold at the fast corner is met by +10.8 ps in P17 (P13: +9.9 ps; P16:
-  +5.2 ps). Flat timing at the SoC can read either a few ps worse than the
-  block alone.
-* The static IR drop reads 1.21% on VSS on the workload (estimate), within
-  the 3% budget. Its worst point lies on the top VSS rail of the rows under
-  the SRAM columns, which has no via to the M5 straps over stretches of up
-  to 43 um, because the core grid's straps end at the SRAM grid's halo just
-  above it (section 6.2). A grid that stops the straps 1.5 um below the
-  macros is not part of this build. Routed in a trial of its own (T11),
-  it takes that rail's worst from 8.50 to 2.20 mV, and the block's worst
-  VSS point is then a clock buffer at x = 281 um, at 7.94 mV (1.13%).
+* Setup and hold are met by thin margins (above), and flat timing at the
+  SoC can read either a few ps worse than the block alone.
+* The static IR drop reads 1.28% on VSS on the workload (estimate), within
+  the 3% budget. Its worst point lies in the column of clock buffers at
+  x = 281 um, whose rows are fed from their west end only (section 6.2).
+  The top VSS rail of the rows under the SRAM columns has no via to the M5
+  straps over stretches of up to 43 um, because the core grid's straps end
+  at the SRAM grid's halo just above it. A grid that stops the straps
+  1.5 um below the macros is not part of this build. Routed from P16's
+  floorplan in a trial of its own (T11), it took that rail's worst from
+  8.50 to 2.20 mV, and the block's worst VSS point was then a clock buffer
+  at x = 281 um, at 7.94 mV (1.13%).
 * In an image with an entropy image, one- and two-pixel copies that fit the
   group queue take the 2 front-end cycles of a copy in an image without one.
-  ``make entropy-rate`` on the RTL of commit c7019b7 reads 1.0000 pixels a
+  ``make entropy-rate`` on the RTL of commit 72fc3f2 reads 1.0000 pixels a
   cycle, a worst stretch cost of 0.9845 and a short-copy cost of 0.9844,
   against 1.9531 in release 1.0. The last copy of an image never fits, which adds at
   most 2 cycles to an image. In images narrower than 8 pixels most copies of
   three pixels or more still refill the queue, at about 11 cycles each in a
   one-pixel-wide image (Skiff-WLD Specification, table 7 and sections 6.2
   and 8.4).
-* The ``rtl`` check leaves 20 of its 31,083 compare points to random runs
+* The ``rtl`` check leaves 20 of its 31,131 compare points to random runs
   of 20,000 cycles, which found no difference: top bits of both block
   walkers' ``x_left`` and ``blocks_per_row``, of three of the transform
   chain's unit widths and of five other registers, and bit 0 of three of the
   table builder's registers. Its solver stops each point at 3,000
   conflicts, so these points are undecided, not found different. The other
-  points are proved. In P12 every point was proved.
-* P16 and P17 hold 4,100 hold buffers (2,642 on SRAM inputs, 330 on scan
-  paths, 852 on other endpoints and 276 shared between classes, by ``make
-  hold-buffers``), against 4,296 in P13 and 9,240 in P12. P16 has less hold
-  margin than either; P17, with more threshold swaps on the same layout, has
-  more.
+  points are proved. In P12 every point was proved. The release run's
+  ``rtl`` check on the same database leaves 3 of its 31,085 compare points
+  to random runs, all in the code reader (``cl_trivial``, ``error`` and
+  ``state[0]``).
+* P18 holds 4,344 hold buffers (2,279 on SRAM inputs, 445 on scan paths,
+  1,350 on other endpoints and 270 shared between classes, by ``make
+  hold-buffers``), against 4,100 in P16 and 9,240 in P12.
 * The timing models put the earliest output change at ``m_axis`` up to
-  21.4 ps late (section 8.2).
+  21.9 ps late (section 8.2).
 * Power, IR drop and the timing of paths through a macro rest on
   typical-only macro views and the specification's macro power estimate.
 * The races in which ``test_mbist`` rises during a decode or together with an
