@@ -18,7 +18,7 @@ macro clock pins in red, pins in green.
 
 ## Status
 
-The design is not signed off. Release 1.3 is the commit that records run P18: the design of
+The design is not signed off. Release 1.3 is commit ea52a8f: the design of
 72fc3f2, built from a clean clone to GDS and judged by run P18 (`make
 signoff SIGNOFF_FLAGS=--record`, record P18). Its sign-off reads SIGNOFF OPEN with one listed goal, every step of `make signoff` passes,
 and its release run SIGNOFF FAIL on that goal alone. The figures below come from P18 unless
@@ -69,7 +69,9 @@ S1 (design review section 10).
 
 ## Release 1.3
 
-Release 1.3 is the commit that records run P18. It is not signed off. Run P18 built it with
+Release 1.3 is commit ea52a8f. It is not signed off. Its RTL, constraints
+and flow are those of 72fc3f2, and its testbench differs from the one P18
+ran only by a shared task (ff821ff). Run P18 built it with
 one `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 72fc3f2
 (moved after placement to b0fdc7b, whose later changes the flow does not
 read): synthesis to GDS on eight flow threads, the hold ECO stage (three
