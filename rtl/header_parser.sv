@@ -361,14 +361,19 @@ module header_parser
   // but keeps the tokens before it, and is reported once the engine has
   // checked them, so that a copy fault among them comes first. The wait is on
   // the engine and not on back_idle, because the transforms and the output of
-  // a cut image wait for pixels that never come.
+  // a cut image wait for pixels that never come. An ABORT ends the wait, and
+  // wins over a fault found in its own cycle, since neither has stopped the
+  // decode yet.
   always_comb begin
     fail = 1'b0;
     deferred = 1'b0;
     fail_code = ERROR_NONE;
     if (running) begin
       if (state == CHECK_WAIT) begin
-        if (back_error) begin
+        if (dec_abort) begin
+          fail = 1'b1;
+          fail_code = ERROR_ABORTED;
+        end else if (back_error) begin
           fail = 1'b1;
           fail_code = back_error_code;
         end else if (tokens_checked) begin
@@ -378,12 +383,12 @@ module header_parser
       end else if (state == HEADER && field_short && format_bad) begin
         fail = 1'b1;
         fail_code = ERROR_FORMAT;
-      end else if (overrun || field_short) begin
-        deferred = 1'b1;
-        fail_code = beat_malformed ? ERROR_MALFORMED : ERROR_TRUNCATED;
       end else if (dec_abort) begin
         fail = 1'b1;
         fail_code = ERROR_ABORTED;
+      end else if (overrun || field_short) begin
+        deferred = 1'b1;
+        fail_code = beat_malformed ? ERROR_MALFORMED : ERROR_TRUNCATED;
       end else if (state == HEADER && field_ready && format_bad) begin
         fail = 1'b1;
         fail_code = ERROR_FORMAT;
