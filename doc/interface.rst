@@ -324,6 +324,9 @@ takes up to four of its cycles.
        reached the core, else ERROR with code 9, with no closing beat when the
        last pixel beat was already sent. Both are correct, and software must
        accept either.
+   * - ABORT and an error that stops the decode
+     - one ERROR event, with the error's code if the error stopped the decode
+       before the ABORT reached the core, else 9. Software must accept either.
    * - ABORT when idle or during an MBIST run
      - OKAY, no effect.
    * - ABORT that reaches the core while its START still waits there (behind

@@ -878,6 +878,8 @@ been accepted and the input has been read up to its ``tlast`` beat. An ABORT
 that reaches the core before the decode has ended gives code 9, even when the
 last pixel beat has already been accepted, and no closing beat is then sent.
 An ABORT that reaches the core after the decode has ended has no effect.
+Nor has one that reaches it after an error has stopped the decode: that
+error's code is reported.
 
 Both closures need the DMA and the frame writer to keep moving. If either has
 stopped, the decode cannot end, and ``core_rst_n`` is the way out (section 9).
