@@ -1249,9 +1249,12 @@ its runs, which ``design.json`` names with their plusargs.
        (code 5), and bad copies queued behind a long copy, so that the engine
        checks them after the front end has found a later fault (a sub-image
        or entropy image over 4,096 blocks, a transform given twice, 12 cache
-       bits, a copy past the image's end). Each point must end with one event, the right code, PIXELS
-       equal to the pixels sent, and the input drained to ``tlast`` only when
-       a beat was taken
+       bits, a copy past the image's end), and an ABORT while the copies before
+       a packet's end wait in the engine and in each fabric cycle around the
+       read past that end, which must close ``m_axis`` within 8 ``core_clk``
+       cycles of the CTRL write's answer. Each point must end with one event,
+       the right code, PIXELS equal to the pixels sent, and the input drained
+       to ``tlast`` only when a beat was taken
    * - ``+test=stalls +seed=7``
      - random gaps on ``s_axis_tvalid`` and stalls on ``m_axis_tready``, input
        96% starved, then three files sent one beat every 100 cycles, so the bit

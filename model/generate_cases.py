@@ -1541,6 +1541,24 @@ def abort_cases():
         encode(pixels, 40, 3))
 
 
+# A packet cut inside its last copies, so the read past its end is found while
+# the copies before it still wait in the engine
+def queued_abort_cases():
+    width, height, length = 32, 32, 128
+    tokens = [("literal", 0xFF3A6C90)]
+    for position in range(1, width * height, length):
+        tokens.append(("copy", min(length, width * height - position),
+                       writer.distance_code_for(1, width)))
+    cut = encode(None, width, height, [], ImageOptions(tokens=tokens))[:-2]
+    result = webp_model.decode(cut)
+    assert result.error == webp_model.ERR_TRUNCATED
+    copies = sum(token.startswith("COPY") for token in result.tokens)
+    assert copies >= 6, copies
+    add("abort_queued_32x32", "directed",
+        "32x32, a literal and copies of %d at distance 1, cut 2 bytes early after %d copies"
+        % (length, copies), cut)
+
+
 # A copy whose fault is found only after its last bit, with the packet cut 0
 # to 7 bytes after that bit
 def order_cases():
@@ -1753,6 +1771,7 @@ def main():
     framing_cases()
     format_cases()
     abort_cases()
+    queued_abort_cases()
     order_cases()
     late_order_cases()
 

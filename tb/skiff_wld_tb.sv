@@ -2322,8 +2322,13 @@ module skiff_wld_tb;
   localparam int    WIDTH_DELAYS        = 3;
   localparam int    WIDTH_STEP          = 12;
   localparam int    ORDER_CUTS          = 8;
+  localparam int    QUEUED_PIXELS       = 64;
+  localparam int    ABORT_CLOSE_CYCLES  = 8;
+  localparam int    TRUNCATION_LEAD     = 4;
+  localparam int    TRUNCATION_SPAN     = 3;
   localparam string STALE_CASE          = "abort_pixels_16x8";
   localparam string WIDTH_CASE          = "abort_width_40";
+  localparam string QUEUED_CASE         = "abort_queued_32x32";
 
   int    fault_points   = 0;
   int    fault_failures = 0;
@@ -2332,6 +2337,7 @@ module skiff_wld_tb;
   string point_problem  = "";
   string point_result   = "";
   bit    point_hung     = 0;
+  int    close_limit    = 0;
 
   // Only the first problem of a point is kept, and each fault reports once
   function automatic void point_fault(input string problem);
@@ -2588,14 +2594,15 @@ module skiff_wld_tb;
   // cycle. The decode is first run alone for the fabric cycle of its first
   // pixel beat, and the ABORT is then written around FLUSH_LEAD cycles before.
   task automatic flush_decode(input string name, input int phase, input int abort_cycle,
-                              output int lead);
+                              output int lead, input int fault = 2,
+                              input int spacing = FLUSH_SPACING);
     string  what;
     real    mark_ns;
 
     what = abort_cycle < 0 ? $sformatf("%s, phase %0d, alone", name, phase)
                            : $sformatf("%s, phase %0d, ABORT at fabric cycle %0d", name, phase,
                                        abort_cycle);
-    open_point(name, FLUSH_SPACING, 1'b1);
+    open_point(name, spacing, 1'b1);
     write_start();
     wait_tready();
     @(posedge fabric_clk);
@@ -2608,11 +2615,12 @@ module skiff_wld_tb;
     u_source.hold = 0;
 
     lead_or_abort(what, abort_cycle, mark_ns, lead);
-    end_point(2, what);
+    end_point(fault, what);
   endtask
 
   // A whole decode measures the fabric cycles from mark_ns to its first
-  // pixel beat; otherwise the decode is aborted abort_cycle cycles in.
+  // pixel beat and ends with the file's own code; otherwise the decode is
+  // aborted abort_cycle cycles in.
   task automatic lead_or_abort(input string what, input int abort_cycle, input real mark_ns,
                                output int lead);
     longint waited = 0;
@@ -2624,11 +2632,43 @@ module skiff_wld_tb;
         waited++;
       end
       lead = int'($floor(($realtime - mark_ns) / fabric_period));
-      close_point(what, 0, SIZE_EXACT, file_size());
+      close_point(what, u_sink.error_code, SIZE_EXACT, file_size());
     end else begin
       repeat (abort_cycle) @(posedge fabric_clk);
-      ahb_write(ADDR_CTRL, CTRL_ABORT);
-      close_point(what, ERROR_ABORTED, SIZE_EXACT, file_size());
+      abort_point(what);
+    end
+  endtask
+
+  // With close_limit set, m_axis must be closed within that many core cycles
+  // of the ABORT's answer. ABORT_CLOSE_CYCLES allows the four cycles of the
+  // crossing, the three in which the end of a decode raises its event, and
+  // the output register.
+  task automatic abort_point(input string what);
+    logic [63:0] answered;
+    int          pixels;
+    bit          late = 0;
+    string       problem;
+    string       after;
+
+    ahb_write(ADDR_CTRL, CTRL_ABORT);
+    answered = core_cycles;
+    pixels   = u_sink.pixels;
+    if (close_limit > 0) begin
+      while (!u_sink.closed && core_cycles - answered < 64'(close_limit))
+        @(posedge core_clk);
+      late = !u_sink.closed;
+    end
+
+    close_point(what, ERROR_ABORTED, SIZE_EXACT, file_size());
+    after = $sformatf("%0d cycles and %0d pixels after the ABORT",
+                      u_sink.last_cycle - answered, u_sink.pixels - pixels);
+    if (late) begin
+      problem = $sformatf("m_axis open %0d cycles after the ABORT", close_limit);
+      if (u_sink.closed)
+        problem = {problem, ", closed ", after};
+      point_problem = point_problem == "" ? problem : {problem, ", ", point_problem};
+    end else if (close_limit > 0) begin
+      point_result = {point_result, ", closed ", after};
     end
   endtask
 
@@ -2740,6 +2780,50 @@ module skiff_wld_tb;
     end_fault(6, "copy fault checked after a later fault of the front end");
   endtask
 
+  // 7. The packet ends inside its last copies, so the read past its end is
+  // found while the copies before it wait in the engine, and their pixels
+  // take about 900 cycles. An ABORT once QUEUED_PIXELS pixels have been sent
+  // must close m_axis at once with code 9.
+  task automatic queued_abort_point();
+    string what;
+    int    waited = 0;
+
+    what = $sformatf("%s, ABORT after %0d pixels", QUEUED_CASE, QUEUED_PIXELS);
+    open_point(QUEUED_CASE, 0, 1'b0);
+    write_start();
+    while (u_sink.pixels < QUEUED_PIXELS && !irq && waited < point_limit()) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    abort_point(what);
+    end_point(7, what);
+  endtask
+
+  task automatic fault_queued_abort();
+    order_point(7, QUEUED_CASE);
+    close_limit = ABORT_CLOSE_CYCLES;
+    queued_abort_point();
+    close_limit = 0;
+    end_fault(7, "ABORT while the copies before a packet end wait in the engine");
+  endtask
+
+  // 8. Beats back to back, the first released at either core_clk phase
+  // against fabric_clk, and ABORTs one fabric cycle apart around the read
+  // past the packet's end, TRUNCATION_LEAD cycles before the first pixel beat
+  task automatic fault_truncation_abort();
+    int lead;
+    int unused;
+
+    close_limit = ABORT_CLOSE_CYCLES;
+    for (int phase = 0; phase < 2; phase++) begin
+      flush_decode(QUEUED_CASE, phase, -1, lead, 8, 0);
+      for (int offset = -TRUNCATION_SPAN; offset <= TRUNCATION_SPAN; offset++)
+        flush_decode(QUEUED_CASE, phase, lead - TRUNCATION_LEAD + offset, unused, 8, 0);
+    end
+    close_limit = 0;
+    end_fault(8, "ABORT in the cycle in which the packet's end is found");
+  endtask
+
   // The watchdog counts from here, because this test can follow another in one run
   task automatic test_faults();
     watchdog_cycles = longint'(core_cycles) + 1000000;
@@ -2752,6 +2836,8 @@ module skiff_wld_tb;
     fault_width_alone();
     fault_copy_order();
     fault_late_copy_order();
+    fault_queued_abort();
+    fault_truncation_abort();
   endtask
 
   // ---------------------------------------------------------------------------
