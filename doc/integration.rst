@@ -14,21 +14,21 @@ M7 for signals, with one M7 track in three left free for the SoC, and M8 and
 M9 for its supply. Ports and registers are specified in the Skiff-WLD
 Interface, and behaviour, limits and budgets in the Skiff-WLD Specification.
 
-The figures in these notes come from run P18, the build of commit 72fc3f2,
-and its sign-off on the run's final database (the ``eco`` variant). P18
-builds release 1.3. Its checkout was moved to commit b0fdc7b after
-placement. The commits in between change only the testbench, the documents
-and a coverage reason, so the RTL, constraints and flow are those of
-72fc3f2. One ``make signoff`` built the layout, ran the hold ECO stage on
-it, which raised the worst fast-corner hold from +6.26 ps to +10.26 ps in
-the stage's own timing with three threshold swaps, and judged the result.
-Its sign-off reads SIGNOFF OPEN: every check passes and one goal is open,
+The figures in these notes come from run P19, the build of commit 07f66fa,
+and its sign-off on the run's final database (the ``eco`` variant). P19
+builds release 1.4. Its checkout was moved to commit a685ae5 after
+placement. The commits in between change only the testbench, its cases and
+the documents, so the RTL, constraints and flow are those of 07f66fa. One
+``make signoff`` built the layout, ran the hold ECO stage on it, which made
+five threshold swaps and left the worst fast-corner hold at +8.93 ps in
+the stage's own timing, and judged the result. Its sign-off reads SIGNOFF
+FAIL: the ``core_clk`` port skew is over its limit and one goal is open,
 so the block is not signed off. The MBIST sequence, the hand-off views and
-their load test come from the same run's steps. Section 9 lists what P18
+their load test come from the same run's steps. Section 9 lists what P19
 misses.
 
-Releases 1.0 to 1.2 hold the five decoder faults that commit 72fc3f2 mends
-(section 9) and should not be used.
+Releases 1.0 to 1.3 should not be used, because their decoders mishandle
+some errors and ABORTs (run records P18 and P19).
 
 2 Clocks and port timing
 ========================
@@ -50,47 +50,49 @@ the ports are clocked at about the block's mean arrival. Signals that meet the
 block at a port are expected from a register near that edge.
 
 Table 1 gives the budgets with the clock arrival at the block's own port
-registers, from the clock report of P18 (``scripts/clock_report.tcl`` on the
+registers, from the clock report of P19 (``scripts/clock_report.tcl`` on the
 extracted final layout). These arrivals count from the clock pin and include
 the ``BUFx2_ASAP7_75t_R`` that the block's constraints put on the pin and the
 5% derates.
 
-.. table:: Table 1. Port budgets and clock arrival at the port registers, run P18
+.. table:: Table 1. Port budgets and clock arrival at the port registers, run P19
 
    ===============================  ==============  ======  =========  ===============  ===============
    Ports                            Clock           Budget  Registers  SS mean, spread  FF mean, spread
                                                     (ns)               (ps)             (ps)
    ===============================  ==============  ======  =========  ===============  ===============
-   ``s_axis_t*`` inputs             ``core_clk``    0.5     162        473.7, 44.1      319.1, 43.8
-   ``s_axis_tready``                ``core_clk``    0.5     1          475.8            321.2
-   ``m_axis_t*`` outputs            ``core_clk``    0.45    75         419.4, 10.5      270.3, 10.1
-   ``m_axis_tready``                ``core_clk``    0.45    185        416.0, 27.2      266.4, 26.9
+   ``s_axis_t*`` inputs             ``core_clk``    0.5     162        493.3, 107.1     335.2, 101.8
+   ``s_axis_tready``                ``core_clk``    0.5     1          436.4            279.0
+   ``m_axis_t*`` outputs            ``core_clk``    0.45    75         414.0, 6.8       263.5, 6.8
+   ``m_axis_tready``                ``core_clk``    0.45    185        411.7, 16.6      260.7, 20.0
    ``core_rst_n``                   ``core_clk``    0.5
-   AHB-Lite inputs                  ``fabric_clk``  1.1     27         113.7, 3.7       64.9, 3.7
-   AHB-Lite outputs, ``irq``        ``fabric_clk``  1.1     4          113.2, 0.6       64.4, 0.7
+   AHB-Lite inputs                  ``fabric_clk``  1.1     27         112.7, 3.1       64.0, 3.1
+   AHB-Lite outputs, ``irq``        ``fabric_clk``  1.1     4          112.7, 1.1       64.1, 1.2
    ``fabric_rst_n``                 ``fabric_clk``  1.1
    test ports                       see the         4.0
                                     Interface
-   all ``core_clk`` registers       ``core_clk``            9,325      408.6, 102.8     257.3, 96.3
-   all ``fabric_clk`` registers     ``fabric_clk``          110        113.4, 4.3       64.5, 4.1
+   all ``core_clk`` registers       ``core_clk``            9,325      412.5, 130.3     259.2, 123.4
+   all ``fabric_clk`` registers     ``fabric_clk``          110        112.4, 3.9       63.7, 4.1
    ===============================  ==============  ======  =========  ===============  ===============
 
-At the slow corner the registers of ``m_axis`` sit within 10.8 ps of the
-mean of all ``core_clk`` registers, the pixel outputs being the furthest.
-The ``s_axis`` registers are clocked late: the mean of the input registers
-lies 65.1 ps after that of all ``core_clk`` registers, and the
-``s_axis_tready`` register 67.2 ps after it. Sign-off's clock check, in its
-own timing, puts the latest of them (``u_bit_reader.fifo_data[65]``) 61.9 ps
-after the mean, under its limit of 62.5 ps. The registers of the AHB-Lite
-port sit within 0.3 ps of the ``fabric_clk`` mean. The 20 SRAM clock pins
-arrive within 20 ps of the mean of the registers at the other end of their
-paths at the slow corner (-19.1 ps for ``u_subimage_ram[3]`` to +12.4 ps
-for ``u_window_ram[0]``), which the clock report checks.
+At the slow corner the registers of ``m_axis`` sit within 1.5 ps of the
+mean of all ``core_clk`` registers. The ``s_axis`` registers are clocked
+late: the mean of the input registers lies 80.8 ps after that of all
+``core_clk`` registers, and the ``s_axis_tready`` register 23.9 ps after
+it. Most of the input registers hang on the leaves of one branch of the
+tree, ``clkbuf_6_0_0_core_clk_regs``, the latest of the ``core_clk``
+registers. Sign-off's clock check, in its own timing, puts the latest of
+them (``u_bit_reader.fifo_data[30]``) 84.3 ps after the mean of the port
+registers, over its limit of 62.5 ps (section 9). The registers of the
+AHB-Lite port sit within 0.3 ps of the ``fabric_clk`` mean. The 20 SRAM
+clock pins arrive within 20 ps of the mean of the registers at the other
+end of their paths at the slow corner (-15.3 ps for ``u_palette_ram`` to
++17.4 ps for ``u_window_ram[4]``), which the clock report checks.
 
 The timing models give the insertion delay from an ideal edge at the pin, as
-clock tree paths: 282.7 to 391.2 ps for a rising ``core_clk`` at the slow
-corner and 186.2 to 286.1 ps at the fast corner, and 61.3 to 69.4 ps and 41.3
-to 47.7 ps for ``fabric_clk`` (P18's models). The SoC must time the block with
+clock tree paths: 281.3 to 416.3 ps for a rising ``core_clk`` at the slow
+corner and 183.3 to 309.2 ps at the fast corner, and 60.7 to 68.3 ps and 40.9
+to 47.3 ps for ``fabric_clk`` (P19's models). The SoC must time the block with
 propagated clocks, because with an ideal clock OpenSTA takes this insertion
 out of every arc of the model (section 8.2). The clock pins should be driven
 by a strong buffer close to the pin, since the models do not follow the slew
@@ -164,10 +166,10 @@ centre of each group.
 Every pin's layer and position is given in ``doc/skiff_wld_pins.csv``, which
 ``scripts/pin_table.tcl`` (``make pin-table``) exported from the final
 database of run P12 (``6_final.odb``). The table exported in the same way from
-P18's final database has the same 284 rows, as had those of the final
-databases of P11 and P16 and of the placed database of run P8, so no pin has
-moved since P8 and the file is kept. In P18's final database all 284 signal
-pins are placed FIRM.
+P19's final database has the same 284 rows, as had those of the final
+databases of P11, P16 and P18 and of the placed database of run P8, so no
+pin has moved since P8 and the file is kept. In P19's final database all 284
+signal pins are placed FIRM.
 
 The north edge has no pins. ``core_clk`` and ``core_rst_n`` sit a little west of
 the middle of the south edge, where the clock tree starts. ``core_rst_n`` gates
@@ -180,7 +182,7 @@ without a register, and the west side has the tighter budget.
 M7 tracks run north-south at a pitch of 0.064 um from x = 0.016 um, 5,562 of
 them across the block. Every third track, at x = 0.016 + 0.192 k um (k = 0 to
 1,853), is free over the full height of the block for SoC buses that cross it,
-which is 1,854 tracks. The LEF abstract of P18 leaves these tracks open and
+which is 1,854 tracks. The LEF abstract of P19 leaves these tracks open and
 obstructs the rest of M1 to M7. M8 and M9 carry the block's supply grid and
 must not be used for SoC signals over the block.
 
@@ -195,7 +197,7 @@ of 0.064 um.
 6 Supplies
 ==========
 
-``VDD`` and ``VSS`` are pins on the block's M9 straps, 33 for each in P18,
+``VDD`` and ``VSS`` are pins on the block's M9 straps, 33 for each in P19,
 1.6 um wide at a pitch of 10.8 um, which run north-south over the core from
 y = 1.07 um to y = 221.41 um. The LEF abstract gives their positions. The SoC
 must land its supply on every strap.
@@ -203,7 +205,7 @@ must land its supply on every strap.
 6.1 Power
 ---------
 
-Table 3 gives the power that sign-off measured on P18 at the typical corner
+Table 3 gives the power that sign-off measured on P19 at the typical corner
 (0.70 V), with parasitics extracted from the final layout and the switching
 activity of two testbench runs. The workload run (``+test=workload``) decodes
 the ten images of the sustained workload one after another, and the power is
@@ -211,13 +213,13 @@ averaged over the window that the testbench reports for them. The MBIST run
 (``+test=mbist``) is averaged over a window inside group G1, the eight window
 macros, which is the heaviest group at ``GROUPS`` = 8.
 
-.. table:: Table 3. Power, run P18, typical corner (mW, estimates)
+.. table:: Table 3. Power, run P19, typical corner (mW, estimates)
 
    ==============================  ==================  =====  ======  =====  ==========  =============
    Activity                        Window (ns)         Total  Macros  Clock  Sequential  Combinational
    ==============================  ==================  =====  ======  =====  ==========  =============
    workload, ten images            2,802 to 73,778     108.3  85.0    11.6   9.3         2.3
-   MBIST, group G1                 62,032 to 65,201    108.4  86.1    12.0   9.4         0.9
+   MBIST, group G1                 62,032 to 65,201    108.3  86.1    11.9   9.4         0.9
    ==============================  ==================  =====  ======  =====  ==========  =============
 
 The macro figures hold the specification's estimate of 39.3 mW for the 20
@@ -235,22 +237,23 @@ drop from its bumps down to the M9 pins adds to the block's. If the SoC holds
 the sum to 3%, table 4 gives what is left to its grid. The drop along a strap
 between the SoC's landing points falls in the SoC's share.
 
-.. table:: Table 4. Static IR drop, run P18 (estimates, typical-only macro views)
+.. table:: Table 4. Static IR drop, run P19 (estimates, typical-only macro views)
 
    ===============  ===============  ================  =========================  ============================
    Activity         VDD drop         VSS drop          Left to the SoC at 0.70 V  Left to the SoC at 0.63 V
    ===============  ===============  ================  =========================  ============================
-   workload         6.12 mV (0.87%)  8.95 mV (1.28%)   14.9 mV VDD, 12.0 mV VSS   12.8 mV VDD, 9.9 mV VSS
-   MBIST, G1        6.09 mV (0.87%)  8.95 mV (1.28%)   14.9 mV VDD, 12.0 mV VSS   12.8 mV VDD, 9.9 mV VSS
+   workload         9.15 mV (1.31%)  9.52 mV (1.36%)   11.9 mV VDD, 11.5 mV VSS   9.8 mV VDD, 9.4 mV VSS
+   MBIST, G1        9.08 mV (1.30%)  8.48 mV (1.21%)   11.9 mV VDD, 12.5 mV VSS   9.8 mV VDD, 10.4 mV VSS
    ===============  ===============  ================  =========================  ============================
 
-In both runs the worst VSS point is the ``core_clk`` clock buffer
-``clkbuf_6_45_0_core_clk_regs`` at (281.0, 91.3) um and the worst VDD point
-the clock relay buffer ``clkbuf_macro_18_relay_1`` at (281.0, 159.0) um.
-Both lie in the column of clock buffers at x = 281 um, beside
-``u_subimage_ram[2]`` and ``u_subimage_ram[3]``, where the rows end short of
-the macros and their rails are fed from the west end only. VSS leaves the
-SoC the smaller share, 9.9 mV at the slow corner's supply on the workload.
+In both runs the worst VDD point is the ``core_clk`` clock buffer
+``clkbuf_6_46_0_core_clk_regs`` at (281.0, 57.0) um, in the column of clock
+buffers at x = 281 um beside ``u_subimage_ram[2]`` and ``u_subimage_ram[3]``,
+where the rows end short of the macros and their rails are fed from the
+west end only. The worst VSS point is the clock buffer
+``clkbuf_6_41_0_core_clk_regs`` at (291.6, 51.3) um, on the top VSS rail of
+the rows under the SRAM columns (below). VSS leaves the SoC the smaller
+share, 9.4 mV at the slow corner's supply on the workload.
 
 Record I1 of the run log traced P16's worst VSS figure (8.50 mV) on P13's
 layout and P16's floorplan. There the worst VSS points lay on the top VSS
@@ -263,9 +266,8 @@ of that row under a column draw their ground current along the M1 and M2
 rail. The VDD rail below it has all 66 vias. A grid whose core straps stop
 1.5 um below the macros gives that VSS rail a via at all 66 crossings at
 floorplan, but it is not part of this build (section 9). The worst VDD
-points lay in the same column of clock buffers at x = 281 um as P18's. P18
-has P16's grid, and on the workload its drop on that VSS rail is 3.83 mV at
-worst.
+points lay in the same column of clock buffers at x = 281 um as P19's. P19
+has P16's grid, and its worst VSS point on the workload lies on that rail.
 
 7 Memory BIST run sequence
 ==========================
@@ -304,7 +306,7 @@ After a run the block clears its color cache (2,048 ``core_clk`` cycles) before
 the next decode reads input. Macro numbers are in the Skiff-WLD Specification,
 section 7.
 
-Both sequences were run as written above on P18's routed netlist
+Both sequences were run as written above on P19's routed netlist
 (``6_final.v``) with ``make mbist-sequence``, in one simulation after both
 resets at their minimum length: first from the test ports, then over
 AHB-Lite. The ASAP7 cells are modelled from their Liberty functions and the
@@ -314,7 +316,7 @@ ports runs from the ``core_clk`` edge after ``test_mbist`` rises to the edge
 at which ``test_mbist_done`` is seen high, and the count over AHB-Lite from
 the end of the MBIST_START write to the edge at which ``irq`` is seen high.
 
-.. table:: Table 5. MBIST run sequence on P18's routed netlist
+.. table:: Table 5. MBIST run sequence on P19's routed netlist
 
    ==========================  =====  ===========================  ==============================  ======
    Macro held stuck            Group  Test ports                   AHB-Lite                        Result
@@ -329,10 +331,10 @@ the end of the MBIST_START write to the edge at which ``irq`` is seen high.
 
 Every run ends within 57% of the limit. Macro numbers 9 and 18 set every bit of
 ``test_mbist_macro`` between them. ``make mbist-sim`` runs the testbench's own
-MBIST cycle count (25,622 cycles on P18's routed netlist) and then this
+MBIST cycle count (25,622 cycles on P19's routed netlist) and then this
 sequence, and the sign-off steps run it. The sign-off's gate-level runs of the
 testbench's MBIST cases, clean and with ``u_table_ram[1]`` (macro 1, G0) or
-``u_window_ram[5]`` held stuck, also passed on P18's final netlist from all
+``u_window_ram[5]`` held stuck, also passed on P19's final netlist from all
 four start states.
 
 8 Hand-off views
@@ -405,55 +407,53 @@ a signal pin, when no M7 channel is free, when a port path is missing, or when
 the fast clock-to-output is not below the slow one, which is what a model
 written with both corners loaded shows.
 
-On P18's views the test found 284 signal pins, ``VDD`` and ``VSS`` as
+On P19's views the test found 284 signal pins, ``VDD`` and ``VSS`` as
 supplies and 1,854 free M7 channels, and passed.
 
 The target then times the same ports on the final layout with the sign-off
 constraints of ``func``, one corner a session. Table 7 gives its slack
 against the port budgets.
 
-.. table:: Table 7. Stream port slack against the budgets, run P18 (ps)
+.. table:: Table 7. Stream port slack against the budgets, run P19 (ps)
 
    ======  ================  ================  ================  ================
    Corner  ``m_axis_tdata``  ``m_axis_tdata``  ``s_axis_tdata``  ``s_axis_tdata``
            setup             hold              setup             hold
    ======  ================  ================  ================  ================
-   slow    567.2             111.9             114.6             201.0
-   fast    660.0             59.8              452.9             57.0
+   slow    561.5             104.9             111.3             189.6
+   fast    663.9             54.0              461.1             58.8
    ======  ================  ================  ================  ================
 
 Table 8 compares the timing models with the layout at the same ports.
 Clock-to-output is the worst bit's arrival at ``m_axis_tdata`` after the
 ``core_clk`` edge at the pin, at 10 fF. Setup and hold are those of
 ``s_axis_tdata`` against that edge, without uncertainty. The latest output is
-``m_axis_tdata[12]`` at the slow corner and ``m_axis_tdata[13]`` at the fast
-corner, in every column. The worst setup is that of ``s_axis_tdata[34]``,
-except in the models and on the layout without drivers or derates at the
-slow corner, where it is that of ``s_axis_tdata[13]``.
+``m_axis_tdata[0]`` at the slow corner and ``m_axis_tdata[14]`` at the fast
+corner, in every column, and the worst setup is that of ``s_axis_tdata[0]``.
 None of these paths passes through a macro, so they do not rest on the
 typical-only macro views.
 
-.. table:: Table 8. Stream port timing of P18, models against the layout (ps)
+.. table:: Table 8. Stream port timing of P19, models against the layout (ps)
 
    ======  ==================================  =========  ================  ===============
    Corner  Figure                              Models     Layout, no        Layout, sign-off
                                                           drivers or        constraints
                                                           derates
    ======  ==================================  =========  ================  ===============
-   slow    clock-to-output, latest             514.2      514.9             608.2
-   slow    clock-to-output, earliest           457.8      435.9             471.6
-   slow    setup                               197.2      197.2             194.0
-   slow    hold                                46.3       46.3              142.6
-   fast    clock-to-output, latest             324.2      324.7             364.5
-   fast    clock-to-output, earliest           296.8      283.3             289.2
-   fast    setup                               -3.7       -3.7              6.6
-   fast    hold                                112.7      112.7             156.4
+   slow    clock-to-output, latest             519.5      521.3             617.8
+   slow    clock-to-output, earliest           451.7      429.6             468.1
+   slow    setup                               195.3      195.3             193.5
+   slow    hold                                58.7       58.7              157.6
+   fast    clock-to-output, latest             321.0      321.6             362.3
+   fast    clock-to-output, earliest           291.9      278.2             285.3
+   fast    setup                               -14.6      -14.6             -3.3
+   fast    hold                                111.4      111.4             156.6
    ======  ==================================  =========  ================  ===============
 
-The models match the layout timed as they were written, to within 1 ps,
+The models match the layout timed as they were written, to within 2 ps,
 except for the earliest clock-to-output. The models give every output its
-latest path, so their earliest output change comes 21.9 ps late at the slow
-corner and 13.5 ps late at the fast corner. Hold at an SoC register fed by
+latest path, so their earliest output change comes 22.1 ps late at the slow
+corner and 13.7 ps late at the fast corner. Hold at an SoC register fed by
 ``m_axis`` needs that much margin, or flat timing with the netlist and SPEF.
 The sign-off column is later by the ``BUFx2_ASAP7_75t_R`` on the clock pin
 and the 5% derates, which the SoC replaces with its own clock driver and
@@ -462,54 +462,57 @@ derates.
 9 Known misses
 ==============
 
-P18 is not signed off. Its sign-off reads::
+P19 is not signed off. Its sign-off reads::
 
-   SIGNOFF OPEN skiff_wld (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL skiff_wld (not signed off): 26 passed; failed: clocks; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every check passes, and the one open item is the goal of table 9, the same
-goal that keeps releases 1.0 to 1.2 from sign-off. The release run on the
-same database reads SIGNOFF FAIL on that goal alone, with every other check
-passing. Setup is met by +16.7 ps at the slow corner, on the recovery
-of the ``fabric_rst_n`` input into its synchronizer ``u_fabric_reset_sync``,
-by +21.4 ps on the symbol loop, from the read data of ``u_table_ram[0]``
-into the address of ``u_table_ram[1]``, and by +39.9 ps on the worst path
-into a register, from ``m_axis_tready`` into the pixel count
-``u_pixel_output.pixels_sent[28]``. Hold is met by +10.3 ps at the fast
-corner, from ``u_subimage_store.subimage_wd[298]`` into write data of
-``u_subimage_ram[2]``. Paths through a macro, the symbol loop and that hold
+Two items of table 9 stand in the way: the ``core_clk`` port skew, over its
+limit in ``func`` and ``mbist`` at every corner, and the listed goal. The
+release run on the same database reads SIGNOFF FAIL on the same two items,
+with every other check passing. Setup is met by +14.8 ps at the slow
+corner, on the recovery of the ``fabric_rst_n`` input into its
+synchronizer ``u_fabric_reset_sync``, and by +18.0 ps on the worst path
+into a register, from the bit reader's ``offset_q[1]`` into the header
+parser's ``state[3]``. The symbol loop, from the read data of
+``u_table_ram[0]`` into the address of ``u_table_ram[1]``, has +59.8 ps.
+Hold is met by +11.6 ps at the fast corner, from
+``u_mbist_window.test_active[5]`` into the chip enable of
+``u_window_ram[5]``. Paths through a macro, the symbol loop and that hold
 path among them, are estimates on the typical-only macro views. At the
-typical corner setup is met by +54.7 ps and hold by +21.9 ps, and at the
-fast corner setup by +75.0 ps, both setup figures on the same
-``fabric_rst_n`` path. The hold ECO stage's three threshold swaps lie on the
-enable and write enable of ``u_table_ram[3]``. The ``rtl`` check passes on
-the final netlist, with 20 of its compare points left to random runs
-(below).
+typical corner setup is met by +53.8 ps and hold by +21.0 ps, and at the
+fast corner setup by +74.3 ps, all three setup figures on the same
+``fabric_rst_n`` path. The hold ECO stage's five threshold swaps lie on a
+hold buffer into write data of ``u_window_ram[4]`` and on the scan-in
+buffers and gates of chains 2 and 6. The ``rtl`` check passes on the final
+netlist, with 20 of its compare points left to random runs (below).
 
-.. table:: Table 9. Open item of P18's sign-off
+.. table:: Table 9. Failed and open items of P19's sign-off
 
    =====================================  ======================================================  ==========
    Item                                   Figure                                                  Limit
    =====================================  ======================================================  ==========
+   ``core_clk`` port skew, SS             84.3 ps, ``u_bit_reader.fifo_data[30]``, 122 of 348     62.5 ps
+                                          port registers over
+   ``core_clk`` port skew, TT and FF      80.5 ps and 80.4 ps                                     62.5 ps
    goal ``bench_copy_pixels_per_cycle``   0.9168 on the workload                                  at least 1
    =====================================  ======================================================  ==========
 
-The earlier builds' faults stay fixed in P18: copies run decodes
-``copy_large_1024x1025`` (1,049,600 pixels, with copies reaching past pixel
-2^20) without error on the RTL and on both netlists (design review, B1), and
-``bench_short_copy_cost`` reads 0.9844 with the one-step copy, within its
-goal of 1. P18 is also the first layout with the mends of commit 72fc3f2,
-for five decoder faults of releases 1.0 to 1.2. An error or ABORT in the
-cycles in which the first input beats were taken, or one whose flush met
-the start of the main image, could leave the decoder hung or end the decode
-wrongly. PIXELS kept the previous decode's count after a decode that ended
-before its first pixel, and IMAGE_SIZE kept the width alone after an ABORT
-between the width and height fields. A fault that the front end found could
-be reported ahead of a copy fault before it in stream order. P18's bench,
-with the faults run that covers these cases, passes on the RTL and on both
-netlists.
+The bench passes on the RTL and on both netlists of P19, with the faults
+run, with ``copy_large_1024x1025`` (1,049,600 pixels, with copies reaching
+past pixel 2^20, design review B1) and with ``bench_short_copy_cost`` at
+0.9844, within its goal of 1.
 
 The following misses are known at the hand-off:
 
+* The ``s_axis`` input registers on the leaves of
+  ``clkbuf_6_0_0_core_clk_regs`` are clocked up to 84.3 ps after the mean
+  of the ``core_clk`` port registers (section 2), later than the mean
+  arrival from which the port budgets are measured. The ``s_axis`` budgets
+  are still met at both corners (table 7). Nothing in the flow
+  balances the port registers, and P18 met the limit by 0.6 ps by chance of
+  the tree. The fix, an ECO stage that feeds those leaves from a shorter
+  branch or a clock tree hook that balances the port registers, is not
+  written yet.
 * A cache hit on a green code longer than the 8-bit root takes two table
   reads (design review, C1). Over copies and runs of hits the workload reads
   0.9168 pixels a cycle against the goal of 1, held down by the long-code
@@ -519,9 +522,10 @@ The following misses are known at the hand-off:
   of 0.5.
 * Setup and hold are met by thin margins (above), and flat timing at the
   SoC can read either a few ps worse than the block alone.
-* The static IR drop reads 1.28% on VSS on the workload (estimate), within
-  the 3% budget. Its worst point lies in the column of clock buffers at
-  x = 281 um, whose rows are fed from their west end only (section 6.2).
+* The static IR drop reads 1.36% on VSS and 1.31% on VDD on the workload
+  (estimate), within the 3% budget. The worst VDD point lies in the column
+  of clock buffers at x = 281 um, whose rows are fed from their west end
+  only, and the worst VSS point on the rail below (section 6.2).
   The top VSS rail of the rows under the SRAM columns has no via to the M5
   straps over stretches of up to 43 um, because the core grid's straps end
   at the SRAM grid's halo just above it. A grid that stops the straps
@@ -531,7 +535,7 @@ The following misses are known at the hand-off:
   at x = 281 um, at 7.94 mV (1.13%).
 * In an image with an entropy image, one- and two-pixel copies that fit the
   group queue take the 2 front-end cycles of a copy in an image without one.
-  ``make entropy-rate`` on the RTL of commit 72fc3f2 reads 1.0000 pixels a
+  ``make entropy-rate`` on the RTL of commit 07f66fa reads 1.0000 pixels a
   cycle, a worst stretch cost of 0.9845 and a short-copy cost of 0.9844,
   against 1.9531 in release 1.0. The last copy of an image never fits, which adds at
   most 2 cycles to an image. In images narrower than 8 pixels most copies of
@@ -545,16 +549,20 @@ The following misses are known at the hand-off:
   table builder's registers. Its solver stops each point at 3,000
   conflicts, so these points are undecided, not found different. The other
   points are proved. In P12 every point was proved. The release run's
-  ``rtl`` check on the same database leaves 3 of its 31,085 compare points
-  to random runs, all in the code reader (``cl_trivial``, ``error`` and
-  ``state[0]``).
-* P18 holds 4,344 hold buffers (2,279 on SRAM inputs, 445 on scan paths,
-  1,350 on other endpoints and 270 shared between classes, by ``make
-  hold-buffers``), against 4,100 in P16 and 9,240 in P12.
+  ``rtl`` check on the same database compares 9,499 registers' next states,
+  where the sign-off run compares 9,541, and proves them all. Why the two
+  runs differ was not looked into.
+* P19 holds 4,702 hold buffers (2,534 on SRAM inputs, 444 on scan paths,
+  1,446 on other endpoints and 278 shared between classes, by ``make
+  hold-buffers``), against 4,344 in P18 and 9,240 in P12.
 * The timing models put the earliest output change at ``m_axis`` up to
-  21.9 ps late (section 8.2).
+  22.1 ps late (section 8.2).
 * Power, IR drop and the timing of paths through a macro rest on
   typical-only macro views and the specification's macro power estimate.
+* The bench runs an ABORT against a deferred fault of the front end only
+  for a read past the end of a main image, at one ``fabric_clk`` phase and
+  without output stalls. An ABORT while another deferred fault waits for
+  the engine, or in the cycle of an engine fault, is not run.
 * The races in which ``test_mbist`` rises during a decode or together with an
   MBIST_START write, and a cache lookup right after an MBIST run, are run
   only on the RTL (``make mbist-races``), outside the sign-off bench, so no
