@@ -18,7 +18,7 @@ macro clock pins in red, pins in green.
 
 ## Status
 
-The design is not signed off. Release 1.4 is the commit that records run P19: the design of
+The design is not signed off. Release 1.4 is commit 7360893: the design of
 07f66fa, built from a clean clone to GDS and judged by run P19 (`make
 signoff SIGNOFF_FLAGS=--record`, record P19). Its sign-off reads SIGNOFF
 FAIL on the `core_clk` port skew limit and on the listed goal. Every other
@@ -50,7 +50,7 @@ records P18 and P19).
 
 ## Release 1.4
 
-Release 1.4 is the commit that records run P19. It is not signed off. Its RTL, constraints
+Release 1.4 is commit 7360893. It is not signed off. Its RTL, constraints
 and flow are those of 07f66fa, and its testbench is that of a685ae5, with
 faults 7 and 8. Run P19 built it with one `make signoff
 SIGNOFF_FLAGS=--record` in a clean clone of 07f66fa (moved after placement
