@@ -36,8 +36,12 @@ Skiff-WLD Interface document.
 The RTL is frozen from the first full pass to GDS (runs P5 and P6 of the run
 log). A later RTL change must name the report, review finding or failing test
 that calls for it. Since the freeze the RTL has taken the ``tkeep`` check of
-error 7 (section 8.2), the one-step copy (section 6.2) and the copy-reach fix
-for images over 2^20 pixels (design review B1). Three known faults remain:
+error 7 (section 8.2), the one-step copy (section 6.2), the copy-reach fix
+for images over 2^20 pixels (design review B1), the mends of findings S1 to
+S4 of the short-copy review (design review section 10) and the mends of
+faults after an error or ABORT and in the order of faults (run records P18
+and P19).
+Three known faults remain:
 cache hits on green codes longer than the root take two table reads (design
 review C1, section 8.4), two registers always load a constant (``probe_last``
 in the table builder and two bits of ``after_multiply`` in the header parser),
