@@ -174,9 +174,12 @@ FINAL_SPEF     = $(FLOW_RESULTS)/6_final.spef
 SIGNOFF_STEPS  = signoff-run signoff-ir-mbist check-final clock-report \
                  scan-sim mbist-sim four-state handoff handoff-load-test
 
-# The ECO stage fixes the last hold misses, and the steps judge its result.
+# The ECO stages mend the port registers' clock, then setup and the last hold
+# misses, and the steps judge the result.
 signoff:
 	$(MAKE) flow-final FLOW_CORES=8
+	$(MAKE) flow-eco-clock FLOW_CORES=8
+	$(MAKE) flow-eco-setup FLOW_CORES=8
 	$(MAKE) flow-eco-hold FLOW_CORES=8
 	$(MAKE) signoff-steps FLOW_VARIANT=eco
 

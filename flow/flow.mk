@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
          RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(abspath $(FLOW_ODB)) CHECK_PENDING=$(abspath signoff/pending)
 
-.PHONY: synth floorplan place flow-place flow-check flow-final flow-eco flow-eco-hold
+.PHONY: synth floorplan place flow-place flow-check flow-final flow-eco flow-eco-clock flow-eco-setup flow-eco-hold
 
 synth:
 	$(ORFS) synth
@@ -66,9 +66,62 @@ flow-eco:
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
-# Hold only: a setup guard at the slow corner, threshold swaps at the fast
-# corner in each mode, a setup check at the slow corner, then fill, final
-# report and GDS. No wire is rerouted. The swaps aim at 12 ps of hold, since
+# ------------------------------------------------------------------------------
+# ECO stages on the routed database, in this order: clock, setup, hold
+# ------------------------------------------------------------------------------
+
+# Clock: core_clk registers on port paths later than ECO_PORT_AIM after the
+# mean arrival get their leaves moved to a copy of their branch buffer
+# (flow/eco_clock.tcl), on the main flow's globally routed database, which
+# the main flow's detailed route then routes. The check fails when a port
+# register lies more than ECO_PORT_LIMIT, the specification's 5% of the
+# core_clk period, from the mean. Each ECO stage writes a database of its
+# own (5_2_eco_clock.odb, 5_2_eco_setup.odb, then 5_2_route.odb), so that
+# any stage can run again from its input.
+ECO_PORT_AIM    ?= 40
+ECO_PORT_LIMIT  ?= 62.5
+ECO_CLOCK_SPEF   = $(abspath $(ECO_RESULTS))/5_2_eco_clock.spef
+ECO_CLOCK_RUN    = $(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl \
+                     ECO_SPEF=$(ECO_CLOCK_SPEF) ECO_PORT_AIM=$(ECO_PORT_AIM) ECO_PORT_LIMIT=$(ECO_PORT_LIMIT)
+
+flow-eco-clock:
+	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/reports/asap7/skiff_wld/$(ECO_VARIANT)
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
+	cp $(FLOW_WORK)/reports/asap7/skiff_wld/$(FLOW_VARIANT)/scan_chains.txt \
+	  $(FLOW_WORK)/reports/asap7/skiff_wld/$(ECO_VARIANT)/
+	rm -f $(ECO_CLOCK_SPEF)
+	$(ECO_CLOCK_RUN) RUN_LOG_NAME_STEM=5_1_eco_clock_split ECO_STEP=split \
+	  ECO_ODB=$(abspath $(ECO_RESULTS))/5_1_grt.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-5_2_route
+	cp $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_eco_clock.odb
+	$(ECO_CLOCK_RUN) RUN_LOG_NAME_STEM=5_2_eco_clock_check ECO_STEP=check \
+	  ECO_ODB=$(abspath $(ECO_RESULTS))/5_2_eco_clock.odb
+
+# Setup: what the clock stage took from the paths into those registers comes
+# back by threshold swaps, with a hold guard at the fast corner
+# (flow/eco_setup.tcl). No wire changes.
+ECO_SETUP_MODES ?= func shift mbist
+ECO_SETUP_AIM   ?= 10
+ECO_HOLD_GUARD  ?= 15
+ECO_SETUP_RUN    = $(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl \
+                     ECO_ODB=$(abspath $(ECO_RESULTS))/5_2_eco_setup.odb ECO_SPEF=$(ECO_CLOCK_SPEF) \
+                     ECO_GUARD_FILE=$(abspath $(ECO_RESULTS))/5_2_eco_hold_guard.txt \
+                     ECO_HOLD_GUARD=$(ECO_HOLD_GUARD) ECO_SETUP_AIM=$(ECO_SETUP_AIM)
+
+flow-eco-setup:
+	cp $(ECO_RESULTS)/5_2_eco_clock.odb $(ECO_RESULTS)/5_2_eco_setup.odb
+	rm -f $(abspath $(ECO_RESULTS))/5_2_eco_hold_guard.txt
+	for step in guard:fast speed:slow; do \
+	  for mode in $(ECO_SETUP_MODES); do \
+	    $(ECO_SETUP_RUN) RUN_LOG_NAME_STEM=5_2_eco_setup_$${step%%:*}_$$mode \
+	      ECO_STEP=$${step%%:*} ECO_CORNER=$${step##*:} ECO_MODE=$$mode || exit 1; \
+	  done; \
+	done
+
+# Hold, on the database that the clock and setup stages leave: a setup guard
+# at the slow corner, threshold swaps at the fast corner in each mode, a
+# setup check at the slow corner, then fill, final report and GDS. No wire
+# is rerouted. The swaps aim at 12 ps of hold, since
 # at 5 ps (P16) sign-off read +5.2 ps, under the +5.7 ps of P7 that the hold
 # margin must keep. The stage's own timing can differ from sign-off's on
 # port paths: in P17 its worst, core_rst_n, read 8.3 ps and sign-off 19.6 ps.
@@ -83,10 +136,7 @@ ECO_HOLD_RUN     = $(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/
                      ECO_HOLD_MARGIN=$(ECO_SWAP_MARGIN)
 
 flow-eco-hold:
-	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/reports/asap7/skiff_wld/$(ECO_VARIANT)
-	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
-	cp $(FLOW_WORK)/reports/asap7/skiff_wld/$(FLOW_VARIANT)/scan_chains.txt \
-	  $(FLOW_WORK)/reports/asap7/skiff_wld/$(ECO_VARIANT)/
+	cp $(ECO_RESULTS)/5_2_eco_setup.odb $(ECO_RESULTS)/5_2_route.odb
 	rm -f $(ECO_HOLD_SPEF) $(ECO_GUARD_FILE)
 	for step in guard:slow swap:fast check:slow; do \
 	  for mode in $(ECO_HOLD_MODES); do \
