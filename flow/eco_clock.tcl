@@ -10,10 +10,17 @@
 # after the mean, against a limit of 5% of the period (62.5 ps).
 #
 # Here, at the slow corner in the main mode, every core_clk register on a
-# port path more than ECO_PORT_AIM after the mean marks its leaf buffer. For
-# each branch buffer that drives marked leaves, a copy of it, fed from the
-# same net and placed beside it, takes those leaves. Each branch then drives
-# fewer loads, and its far edges come sooner.
+# port path more than ECO_PORT_AIM after the mean marks its leaf buffer. The
+# marked leaves of each branch move to a copy of the branch buffer at their
+# centre, fed by a relay that stands beside the buffer one level up and
+# takes that buffer's input. The path keeps the tree's count of buffers, the
+# long wire to the leaves has one load instead of ten or twenty, and the
+# leaves get sharp edges. In trials on P19's global route the worst port
+# register went from +97.2 ps to +55.5 ps this way; a copy beside the branch
+# buffer left it at +103.7 ps (the wire, not the load count, is slow), a
+# copy at the leaves' centre on the branch's own net at +70.0 ps but 20 ps
+# later at two SRAM relays on that net, and a relay on the branch's own net
+# at +78.9 ps.
 #
 # The stage works on the globally routed database. On the routed one the
 # detailed router laid new wires over the old ones wherever it ran (1.2
@@ -205,7 +212,6 @@ if {[dict size $branches] == 0} {
 
 global_route -start_incremental
 
-set touched {}
 set copies  {}
 set index   0
 foreach trunk_name [dict keys $branches] {
@@ -216,17 +222,42 @@ foreach trunk_name [dict keys $branches] {
   set feed   [$input getNet]
   set loads  [expr {[llength [$trunk getITerms]] - 1}]
 
+  set leaves [dict keys [dict get $branches $trunk_name]]
+  set sx 0
+  set sy 0
+  foreach leaf_name $leaves {
+    lassign [[$block findInst $leaf_name] getLocation] lx ly
+    incr sx $lx
+    incr sy $ly
+  }
+  set cx [expr {$sx / [llength $leaves]}]
+  set cy [expr {$sy / [llength $leaves]}]
+
+  # The copy stands at the centre of its leaves. A relay, fed from the input
+  # of the buffer one level up and placed beside it, drives the long wire to
+  # the copy, so that the path keeps the tree's count of buffers and the
+  # long wire has one load.
+  set source [[driver_of $feed] getInst]
+  set feed   [[input_of $source] getNet]
+  set relay     [odb::dbInst_create $block [$branch getMaster] clkbuf_port_relay_$index]
+  set relay_net [odb::dbNet_create $block clknet_port_relay_$index]
+  $relay_net setSigType CLOCK
+  [$relay findITerm [[$input getMTerm] getName]]  connect $feed
+  [$relay findITerm [[$output getMTerm] getName]] connect $relay_net
+  lassign [$source getLocation] x y
+  $relay setLocation $x $y
+  $relay setPlacementStatus PLACED
+  lappend copies $relay
+
   set copy [odb::dbInst_create $block [$branch getMaster] clkbuf_port_$index]
   set net  [odb::dbNet_create $block clknet_port_$index]
   $net setSigType CLOCK
-  [$copy findITerm [[$input getMTerm] getName]]  connect $feed
+  [$copy findITerm [[$input getMTerm] getName]]  connect $relay_net
   [$copy findITerm [[$output getMTerm] getName]] connect $net
-  lassign [$branch getLocation] x y
-  $copy setLocation $x $y
+  $copy setLocation $cx $cy
   $copy setPlacementStatus PLACED
   lappend copies $copy
 
-  set leaves [dict keys [dict get $branches $trunk_name]]
   foreach leaf_name $leaves {
     set leaf_input [input_of [$block findInst $leaf_name]]
     $leaf_input disconnect
@@ -234,7 +265,6 @@ foreach trunk_name [dict keys $branches] {
   }
   utl::info FLW 873 [format "%s: %d of its %d loads move to %s (%s)" [$branch getName] [llength $leaves] \
     $loads [$copy getName] [join [lsort $leaves] " "]]
-  lappend touched $feed $trunk $net
   incr index
 }
 global_connect

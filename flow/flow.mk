@@ -71,8 +71,9 @@ flow-eco:
 # ------------------------------------------------------------------------------
 
 # Clock: core_clk registers on port paths later than ECO_PORT_AIM after the
-# mean arrival get their leaves moved to a copy of their branch buffer
-# (flow/eco_clock.tcl), on the main flow's globally routed database, which
+# mean arrival get their leaves moved to a copy of their branch buffer at
+# their centre, fed by a relay from one level up (flow/eco_clock.tcl), on
+# the main flow's globally routed database, which
 # the main flow's detailed route then routes. The check fails when a port
 # register lies more than ECO_PORT_LIMIT, the specification's 5% of the
 # core_clk period, from the mean. Each ECO stage writes a database of its
