@@ -174,10 +174,11 @@ FINAL_SPEF     = $(FLOW_RESULTS)/6_final.spef
 SIGNOFF_STEPS  = signoff-run signoff-ir-mbist check-final clock-report \
                  scan-sim mbist-sim four-state handoff handoff-load-test
 
-# The ECO stages mend the port registers' clock, then setup and the last hold
-# misses, and the steps judge the result.
+# The ECO stages start from the global route: the clock stage mends the port
+# registers' clock and routes the layout, the others mend setup and the last
+# hold misses, and the steps judge the result.
 signoff:
-	$(MAKE) flow-final FLOW_CORES=8
+	$(MAKE) flow-grt FLOW_CORES=8
 	$(MAKE) flow-eco-clock FLOW_CORES=8
 	$(MAKE) flow-eco-setup FLOW_CORES=8
 	$(MAKE) flow-eco-hold FLOW_CORES=8

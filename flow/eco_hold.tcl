@@ -101,6 +101,27 @@ proc slower_master {master} {
   return ""
 }
 
+# The start register's slower threshold variant, for a path whose other
+# cells have none: in P20 two scan links out of port registers, already
+# made of BUFx2_ASAP7_75t_R hold buffers, missed hold by 1.3 and 4.0 ps
+# after the clock stage moved those registers 40 ps earlier. The variants
+# share footprint, pins and function.
+proc slower_register {cell} {
+  set master [get_property $cell ref_name]
+  if {![string match DFF* $master] && ![string match SDF* $master]} {
+    return ""
+  }
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} {
+      set name [string range $master 0 end-[string length $from]]$to
+      if {[get_lib_cells -quiet */$name] ne ""} {
+        return $name
+      }
+    }
+  }
+  return ""
+}
+
 # Cells between a path's start and end register, from the start, since the
 # cells next to a macro's address and data pins are shared with the core's
 # own paths.
@@ -135,6 +156,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   }
   foreach path $paths {
     set endpoint [get_property $path endpoint]
+    set done 0
     foreach name [path_cells $path] {
       set cell   [get_cells $name]
       set master [get_property $cell ref_name]
@@ -144,8 +166,20 @@ for {set pass 1} {$pass <= 8} {incr pass} {
       }
       replace_cell $cell $slower
       incr swapped
+      set done 1
       utl::info FLW 893 [format "%s %s -> %s for %s" $name $master $slower [get_full_name $endpoint]]
       break
+    }
+    set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {!$done && $start ne ""} {
+      set name   [get_full_name $start]
+      set master [get_property $start ref_name]
+      set slower [slower_register $start]
+      if {$slower ne "" && ![dict exists $guarded $name]} {
+        replace_cell $start $slower
+        incr swapped
+        utl::info FLW 897 [format "start register %s %s -> %s for %s" $name $master $slower [get_full_name $endpoint]]
+      }
     }
   }
   utl::info FLW 896 [format "%s, fast corner: worst hold %.2f ps after pass %d" $mode [worst min] $pass]

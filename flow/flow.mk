@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
          RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(abspath $(FLOW_ODB)) CHECK_PENDING=$(abspath signoff/pending)
 
-.PHONY: synth floorplan place flow-place flow-check flow-final flow-eco flow-eco-clock flow-eco-setup flow-eco-hold
+.PHONY: synth floorplan place flow-place flow-check flow-final flow-grt flow-eco flow-eco-clock flow-eco-setup flow-eco-hold
 
 synth:
 	$(ORFS) synth
@@ -47,6 +47,10 @@ flow-check:
 # Through routing, fill and the final report to the GDS
 flow-final:
 	$(ORFS) finish
+
+# Through global routing, where the ECO stages start
+flow-grt:
+	$(ORFS) grt
 
 # ------------------------------------------------------------------------------
 # ECO: timing repair on the routed database, then fill, final report and GDS
