@@ -14,18 +14,20 @@ M7 for signals, with one M7 track in three left free for the SoC, and M8 and
 M9 for its supply. Ports and registers are specified in the Skiff-WLD
 Interface, and behaviour, limits and budgets in the Skiff-WLD Specification.
 
-The figures in these notes come from run P19, the build of commit 07f66fa,
-and its sign-off on the run's final database (the ``eco`` variant). P19
-builds release 1.4. Its checkout was moved to commit a685ae5 after
-placement. The commits in between change only the testbench, its cases and
-the documents, so the RTL, constraints and flow are those of 07f66fa. One
-``make signoff`` built the layout, ran the hold ECO stage on it, which made
-five threshold swaps and left the worst fast-corner hold at +8.93 ps in
-the stage's own timing, and judged the result. Its sign-off reads SIGNOFF
-FAIL: the ``core_clk`` port skew is over its limit and one goal is open,
-so the block is not signed off. The MBIST sequence, the hand-off views and
-their load test come from the same run's steps. Section 9 lists what P19
-misses.
+The figures in these notes come from run P20 and its sign-off on the
+run's final database (the ``eco`` variant). P20 builds release 1.5. Its
+design, constraints and testbench are those of release 1.4 (commit
+07f66fa, with the testbench of a685ae5), and its layout is that of P19 up
+to global routing. Three ECO stages of commit 411c56b then built the
+final layout from P19's global route: the clock stage moved the leaves of
+the late ``s_axis`` port registers to copies of their branch buffers, fed
+by relays from one level up, and routed the layout again; the setup stage
+made five threshold swaps and the hold stage 32, which left the worst
+fast-corner hold at +5.37 ps in the stage's own timing. ``make signoff``
+judged the result. Its sign-off reads SIGNOFF OPEN: every check passes
+and one goal is open, so the block is not signed off. The MBIST sequence,
+the hand-off views and their load test come from the same run's steps.
+Section 9 lists what P20 misses.
 
 Releases 1.0 to 1.3 should not be used, because their decoders mishandle
 some errors and ABORTs (run records P18 and P19).
@@ -50,49 +52,50 @@ the ports are clocked at about the block's mean arrival. Signals that meet the
 block at a port are expected from a register near that edge.
 
 Table 1 gives the budgets with the clock arrival at the block's own port
-registers, from the clock report of P19 (``scripts/clock_report.tcl`` on the
+registers, from the clock report of P20 (``scripts/clock_report.tcl`` on the
 extracted final layout). These arrivals count from the clock pin and include
 the ``BUFx2_ASAP7_75t_R`` that the block's constraints put on the pin and the
 5% derates.
 
-.. table:: Table 1. Port budgets and clock arrival at the port registers, run P19
+.. table:: Table 1. Port budgets and clock arrival at the port registers, run P20
 
    ===============================  ==============  ======  =========  ===============  ===============
    Ports                            Clock           Budget  Registers  SS mean, spread  FF mean, spread
                                                     (ns)               (ps)             (ps)
    ===============================  ==============  ======  =========  ===============  ===============
-   ``s_axis_t*`` inputs             ``core_clk``    0.5     162        493.3, 107.1     335.2, 101.8
-   ``s_axis_tready``                ``core_clk``    0.5     1          436.4            279.0
-   ``m_axis_t*`` outputs            ``core_clk``    0.45    75         414.0, 6.8       263.5, 6.8
-   ``m_axis_tready``                ``core_clk``    0.45    185        411.7, 16.6      260.7, 20.0
+   ``s_axis_t*`` inputs             ``core_clk``    0.5     162        456.4, 63.5      297.1, 56.0
+   ``s_axis_tready``                ``core_clk``    0.5     1          444.8            287.0
+   ``m_axis_t*`` outputs            ``core_clk``    0.45    75         414.7, 6.8       264.1, 6.8
+   ``m_axis_tready``                ``core_clk``    0.45    185        412.5, 16.5      261.3, 19.9
    ``core_rst_n``                   ``core_clk``    0.5
-   AHB-Lite inputs                  ``fabric_clk``  1.1     27         112.7, 3.1       64.0, 3.1
-   AHB-Lite outputs, ``irq``        ``fabric_clk``  1.1     4          112.7, 1.1       64.1, 1.2
+   AHB-Lite inputs                  ``fabric_clk``  1.1     27         112.5, 3.1       63.9, 3.2
+   AHB-Lite outputs, ``irq``        ``fabric_clk``  1.1     4          112.6, 1.0       64.0, 1.1
    ``fabric_rst_n``                 ``fabric_clk``  1.1
    test ports                       see the         4.0
                                     Interface
-   all ``core_clk`` registers       ``core_clk``            9,325      412.5, 130.3     259.2, 123.4
-   all ``fabric_clk`` registers     ``fabric_clk``          110        112.4, 3.9       63.7, 4.1
+   all ``core_clk`` registers       ``core_clk``            9,325      412.8, 124.6     259.4, 117.3
+   all ``fabric_clk`` registers     ``fabric_clk``          110        112.2, 4.0       63.6, 4.1
    ===============================  ==============  ======  =========  ===============  ===============
 
-At the slow corner the registers of ``m_axis`` sit within 1.5 ps of the
+At the slow corner the registers of ``m_axis`` sit within 2 ps of the
 mean of all ``core_clk`` registers. The ``s_axis`` registers are clocked
-late: the mean of the input registers lies 80.8 ps after that of all
-``core_clk`` registers, and the ``s_axis_tready`` register 23.9 ps after
-it. Most of the input registers hang on the leaves of one branch of the
-tree, ``clkbuf_6_0_0_core_clk_regs``, the latest of the ``core_clk``
-registers. Sign-off's clock check, in its own timing, puts the latest of
-them (``u_bit_reader.fifo_data[30]``) 84.3 ps after the mean of the port
-registers, over its limit of 62.5 ps (section 9). The registers of the
-AHB-Lite port sit within 0.3 ps of the ``fabric_clk`` mean. The 20 SRAM
+later: the mean of the input registers lies 43.6 ps after that of all
+``core_clk`` registers, and the ``s_axis_tready`` register 32.0 ps after
+it. Most of the input registers hang on leaves that the clock ECO stage
+moved to a copy of their branch buffer, fed by a relay from one level up
+(run record P20); before the stage they sat 80.8 ps after the mean (P19).
+Sign-off's clock check, in its own timing, puts the latest of them
+(``u_bit_reader.fifo_keep[12]``) 47.9 ps after the mean of the
+``core_clk`` registers, within its limit of 62.5 ps. The registers of the
+AHB-Lite port sit within 0.4 ps of the ``fabric_clk`` mean. The 20 SRAM
 clock pins arrive within 20 ps of the mean of the registers at the other
-end of their paths at the slow corner (-15.3 ps for ``u_palette_ram`` to
-+17.4 ps for ``u_window_ram[4]``), which the clock report checks.
+end of their paths at the slow corner (-15.6 ps for ``u_palette_ram`` to
++17.5 ps for ``u_window_ram[4]``), which the clock report checks.
 
 The timing models give the insertion delay from an ideal edge at the pin, as
-clock tree paths: 281.3 to 416.3 ps for a rising ``core_clk`` at the slow
-corner and 183.3 to 309.2 ps at the fast corner, and 60.7 to 68.3 ps and 40.9
-to 47.3 ps for ``fabric_clk`` (P19's models). The SoC must time the block with
+clock tree paths: 280.9 to 410.4 ps for a rising ``core_clk`` at the slow
+corner and 183.3 to 303.3 ps at the fast corner, and 60.6 to 68.3 ps and 40.9
+to 47.3 ps for ``fabric_clk`` (P20's models). The SoC must time the block with
 propagated clocks, because with an ideal clock OpenSTA takes this insertion
 out of every arc of the model (section 8.2). The clock pins should be driven
 by a strong buffer close to the pin, since the models do not follow the slew
@@ -166,10 +169,10 @@ centre of each group.
 Every pin's layer and position is given in ``doc/skiff_wld_pins.csv``, which
 ``scripts/pin_table.tcl`` (``make pin-table``) exported from the final
 database of run P12 (``6_final.odb``). The table exported in the same way from
-P19's final database has the same 284 rows, as had those of the final
-databases of P11, P16 and P18 and of the placed database of run P8, so no
-pin has moved since P8 and the file is kept. In P19's final database all 284
-signal pins are placed FIRM.
+P20's final database has the same 284 rows, as had those of the final
+databases of P11, P16, P18 and P19 and of the placed database of run P8, so
+no pin has moved since P8 and the file is kept. In P20's final database all
+284 signal pins are placed FIRM.
 
 The north edge has no pins. ``core_clk`` and ``core_rst_n`` sit a little west of
 the middle of the south edge, where the clock tree starts. ``core_rst_n`` gates
@@ -182,7 +185,7 @@ without a register, and the west side has the tighter budget.
 M7 tracks run north-south at a pitch of 0.064 um from x = 0.016 um, 5,562 of
 them across the block. Every third track, at x = 0.016 + 0.192 k um (k = 0 to
 1,853), is free over the full height of the block for SoC buses that cross it,
-which is 1,854 tracks. The LEF abstract of P19 leaves these tracks open and
+which is 1,854 tracks. The LEF abstract of P20 leaves these tracks open and
 obstructs the rest of M1 to M7. M8 and M9 carry the block's supply grid and
 must not be used for SoC signals over the block.
 
@@ -197,7 +200,7 @@ of 0.064 um.
 6 Supplies
 ==========
 
-``VDD`` and ``VSS`` are pins on the block's M9 straps, 33 for each in P19,
+``VDD`` and ``VSS`` are pins on the block's M9 straps, 33 for each in P20,
 1.6 um wide at a pitch of 10.8 um, which run north-south over the core from
 y = 1.07 um to y = 221.41 um. The LEF abstract gives their positions. The SoC
 must land its supply on every strap.
@@ -205,7 +208,7 @@ must land its supply on every strap.
 6.1 Power
 ---------
 
-Table 3 gives the power that sign-off measured on P19 at the typical corner
+Table 3 gives the power that sign-off measured on P20 at the typical corner
 (0.70 V), with parasitics extracted from the final layout and the switching
 activity of two testbench runs. The workload run (``+test=workload``) decodes
 the ten images of the sustained workload one after another, and the power is
@@ -213,7 +216,7 @@ averaged over the window that the testbench reports for them. The MBIST run
 (``+test=mbist``) is averaged over a window inside group G1, the eight window
 macros, which is the heaviest group at ``GROUPS`` = 8.
 
-.. table:: Table 3. Power, run P19, typical corner (mW, estimates)
+.. table:: Table 3. Power, run P20, typical corner (mW, estimates)
 
    ==============================  ==================  =====  ======  =====  ==========  =============
    Activity                        Window (ns)         Total  Macros  Clock  Sequential  Combinational
@@ -237,13 +240,13 @@ drop from its bumps down to the M9 pins adds to the block's. If the SoC holds
 the sum to 3%, table 4 gives what is left to its grid. The drop along a strap
 between the SoC's landing points falls in the SoC's share.
 
-.. table:: Table 4. Static IR drop, run P19 (estimates, typical-only macro views)
+.. table:: Table 4. Static IR drop, run P20 (estimates, typical-only macro views)
 
    ===============  ===============  ================  =========================  ============================
    Activity         VDD drop         VSS drop          Left to the SoC at 0.70 V  Left to the SoC at 0.63 V
    ===============  ===============  ================  =========================  ============================
-   workload         9.15 mV (1.31%)  9.52 mV (1.36%)   11.9 mV VDD, 11.5 mV VSS   9.8 mV VDD, 9.4 mV VSS
-   MBIST, G1        9.08 mV (1.30%)  8.48 mV (1.21%)   11.9 mV VDD, 12.5 mV VSS   9.8 mV VDD, 10.4 mV VSS
+   workload         9.14 mV (1.31%)  9.50 mV (1.36%)   11.9 mV VDD, 11.5 mV VSS   9.8 mV VDD, 9.4 mV VSS
+   MBIST, G1        9.08 mV (1.30%)  8.46 mV (1.21%)   11.9 mV VDD, 12.5 mV VSS   9.8 mV VDD, 10.4 mV VSS
    ===============  ===============  ================  =========================  ============================
 
 In both runs the worst VDD point is the ``core_clk`` clock buffer
@@ -266,7 +269,7 @@ of that row under a column draw their ground current along the M1 and M2
 rail. The VDD rail below it has all 66 vias. A grid whose core straps stop
 1.5 um below the macros gives that VSS rail a via at all 66 crossings at
 floorplan, but it is not part of this build (section 9). The worst VDD
-points lay in the same column of clock buffers at x = 281 um as P19's. P19
+points lay in the same column of clock buffers at x = 281 um as P20's. P20
 has P16's grid, and its worst VSS point on the workload lies on that rail.
 
 7 Memory BIST run sequence
@@ -306,7 +309,7 @@ After a run the block clears its color cache (2,048 ``core_clk`` cycles) before
 the next decode reads input. Macro numbers are in the Skiff-WLD Specification,
 section 7.
 
-Both sequences were run as written above on P19's routed netlist
+Both sequences were run as written above on P20's routed netlist
 (``6_final.v``) with ``make mbist-sequence``, in one simulation after both
 resets at their minimum length: first from the test ports, then over
 AHB-Lite. The ASAP7 cells are modelled from their Liberty functions and the
@@ -316,7 +319,7 @@ ports runs from the ``core_clk`` edge after ``test_mbist`` rises to the edge
 at which ``test_mbist_done`` is seen high, and the count over AHB-Lite from
 the end of the MBIST_START write to the edge at which ``irq`` is seen high.
 
-.. table:: Table 5. MBIST run sequence on P19's routed netlist
+.. table:: Table 5. MBIST run sequence on P20's routed netlist
 
    ==========================  =====  ===========================  ==============================  ======
    Macro held stuck            Group  Test ports                   AHB-Lite                        Result
@@ -331,10 +334,10 @@ the end of the MBIST_START write to the edge at which ``irq`` is seen high.
 
 Every run ends within 57% of the limit. Macro numbers 9 and 18 set every bit of
 ``test_mbist_macro`` between them. ``make mbist-sim`` runs the testbench's own
-MBIST cycle count (25,622 cycles on P19's routed netlist) and then this
+MBIST cycle count (25,622 cycles on P20's routed netlist) and then this
 sequence, and the sign-off steps run it. The sign-off's gate-level runs of the
 testbench's MBIST cases, clean and with ``u_table_ram[1]`` (macro 1, G0) or
-``u_window_ram[5]`` held stuck, also passed on P19's final netlist from all
+``u_window_ram[5]`` held stuck, also passed on P20's final netlist from all
 four start states.
 
 8 Hand-off views
@@ -407,21 +410,21 @@ a signal pin, when no M7 channel is free, when a port path is missing, or when
 the fast clock-to-output is not below the slow one, which is what a model
 written with both corners loaded shows.
 
-On P19's views the test found 284 signal pins, ``VDD`` and ``VSS`` as
+On P20's views the test found 284 signal pins, ``VDD`` and ``VSS`` as
 supplies and 1,854 free M7 channels, and passed.
 
 The target then times the same ports on the final layout with the sign-off
 constraints of ``func``, one corner a session. Table 7 gives its slack
 against the port budgets.
 
-.. table:: Table 7. Stream port slack against the budgets, run P19 (ps)
+.. table:: Table 7. Stream port slack against the budgets, run P20 (ps)
 
    ======  ================  ================  ================  ================
    Corner  ``m_axis_tdata``  ``m_axis_tdata``  ``s_axis_tdata``  ``s_axis_tdata``
            setup             hold              setup             hold
    ======  ================  ================  ================  ================
-   slow    561.5             104.9             111.3             189.6
-   fast    663.9             54.0              461.1             58.8
+   slow    561.2             105.2             79.1              210.0
+   fast    663.5             54.2              427.2             79.7
    ======  ================  ================  ================  ================
 
 Table 8 compares the timing models with the layout at the same ports.
@@ -433,27 +436,27 @@ corner, in every column, and the worst setup is that of ``s_axis_tdata[0]``.
 None of these paths passes through a macro, so they do not rest on the
 typical-only macro views.
 
-.. table:: Table 8. Stream port timing of P19, models against the layout (ps)
+.. table:: Table 8. Stream port timing of P20, models against the layout (ps)
 
    ======  ==================================  =========  ================  ===============
    Corner  Figure                              Models     Layout, no        Layout, sign-off
                                                           drivers or        constraints
                                                           derates
    ======  ==================================  =========  ================  ===============
-   slow    clock-to-output, latest             519.5      521.3             617.8
-   slow    clock-to-output, earliest           451.7      429.6             468.1
-   slow    setup                               195.3      195.3             193.5
-   slow    hold                                58.7       58.7              157.6
-   fast    clock-to-output, latest             321.0      321.6             362.3
-   fast    clock-to-output, earliest           291.9      278.2             285.3
-   fast    setup                               -14.6      -14.6             -3.3
-   fast    hold                                111.4      111.4             156.6
+   slow    clock-to-output, latest             520.0      521.7             618.3
+   slow    clock-to-output, earliest           452.0      430.2             468.7
+   slow    setup                               228.8      228.8             225.4
+   slow    hold                                39.5       39.5              137.4
+   fast    clock-to-output, latest             321.6      322.1             362.9
+   fast    clock-to-output, earliest           292.2      278.6             285.7
+   fast    setup                               20.9       20.9              30.4
+   fast    hold                                92.8       92.8              135.8
    ======  ==================================  =========  ================  ===============
 
 The models match the layout timed as they were written, to within 2 ps,
 except for the earliest clock-to-output. The models give every output its
-latest path, so their earliest output change comes 22.1 ps late at the slow
-corner and 13.7 ps late at the fast corner. Hold at an SoC register fed by
+latest path, so their earliest output change comes 21.8 ps late at the slow
+corner and 13.6 ps late at the fast corner. Hold at an SoC register fed by
 ``m_axis`` needs that much margin, or flat timing with the netlist and SPEF.
 The sign-off column is later by the ``BUFx2_ASAP7_75t_R`` on the clock pin
 and the 5% derates, which the SoC replaces with its own clock driver and
@@ -462,57 +465,53 @@ derates.
 9 Known misses
 ==============
 
-P19 is not signed off. Its sign-off reads::
+P20 is not signed off. Its sign-off reads::
 
-   SIGNOFF FAIL skiff_wld (not signed off): 26 passed; failed: clocks; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN skiff_wld (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Two items of table 9 stand in the way: the ``core_clk`` port skew, over its
-limit in ``func`` and ``mbist`` at every corner, and the listed goal. The
-release run on the same database reads SIGNOFF FAIL on the same two items,
-with every other check passing. Setup is met by +14.8 ps at the slow
-corner, on the recovery of the ``fabric_rst_n`` input into its
-synchronizer ``u_fabric_reset_sync``, and by +18.0 ps on the worst path
-into a register, from the bit reader's ``offset_q[1]`` into the header
-parser's ``state[3]``. The symbol loop, from the read data of
-``u_table_ram[0]`` into the address of ``u_table_ram[1]``, has +59.8 ps.
-Hold is met by +11.6 ps at the fast corner, from
-``u_mbist_window.test_active[5]`` into the chip enable of
-``u_window_ram[5]``. Paths through a macro, the symbol loop and that hold
-path among them, are estimates on the typical-only macro views. At the
-typical corner setup is met by +53.8 ps and hold by +21.0 ps, and at the
-fast corner setup by +74.3 ps, all three setup figures on the same
-``fabric_rst_n`` path. The hold ECO stage's five threshold swaps lie on a
-hold buffer into write data of ``u_window_ram[4]`` and on the scan-in
-buffers and gates of chains 2 and 6. The ``rtl`` check passes on the final
-netlist, with 20 of its compare points left to random runs (below).
+Every check passes, and the one item of table 9, the listed goal, stands
+in the way. The release run on the same database reads SIGNOFF FAIL on
+that goal alone, with every other check passing. Setup is met by +4.4 ps
+at the slow corner, on the ``s_axis_tkeep[6]`` input into the bit
+reader's ``fifo_bits[12]``; seven ``s_axis_tkeep`` paths lie under 11 ps,
+because the clock ECO stage clocks their registers about 40 ps earlier
+than in P19, to bring them within the port skew limit (section 2). The
+``fabric_rst_n`` input into its synchronizer has +15.1 ps, the worst path
+into a register +22.7 ps (the bit reader's ``offset_q[1]`` into
+``window_q[82]``), and the worst path into a table address +20.4 ps (the
+prefix decoder's ``read_macro[0]`` into ``u_table_ram[1]``). Hold is met
+by +5.4 ps at the fast corner, on the scan link from the bit reader's
+``fifo_data[96]`` into the table builder's ``ends[125]``. Paths through a
+macro are estimates on the typical-only macro views. At the typical
+corner setup is met by +53.9 ps and hold by +22.3 ps, and at the fast
+corner setup by +74.4 ps. The setup ECO stage's five threshold swaps lie
+on paths into the header parser, and the hold ECO stage's 32 on paths
+into the bit reader's window and the table builder (six of them on start
+registers), on one into write data of ``u_window_ram[4]`` and on the
+scan-in buffers and gates of chains 2 and 6. The ``rtl`` check
+passes on the final netlist, with 20 of its compare points left to random
+runs (below).
 
-.. table:: Table 9. Failed and open items of P19's sign-off
+.. table:: Table 9. Open items of P20's sign-off
 
    =====================================  ======================================================  ==========
    Item                                   Figure                                                  Limit
    =====================================  ======================================================  ==========
-   ``core_clk`` port skew, SS             84.3 ps, ``u_bit_reader.fifo_data[30]``, 122 of 348     62.5 ps
-                                          port registers over
-   ``core_clk`` port skew, TT and FF      80.5 ps and 80.4 ps                                     62.5 ps
    goal ``bench_copy_pixels_per_cycle``   0.9168 on the workload                                  at least 1
    =====================================  ======================================================  ==========
 
-The bench passes on the RTL and on both netlists of P19, with the faults
+The bench passes on the RTL and on both netlists of P20, with the faults
 run, with ``copy_large_1024x1025`` (1,049,600 pixels, with copies reaching
 past pixel 2^20, design review B1) and with ``bench_short_copy_cost`` at
 0.9844, within its goal of 1.
 
 The following misses are known at the hand-off:
 
-* The ``s_axis`` input registers on the leaves of
-  ``clkbuf_6_0_0_core_clk_regs`` are clocked up to 84.3 ps after the mean
-  of the ``core_clk`` port registers (section 2), later than the mean
-  arrival from which the port budgets are measured. The ``s_axis`` budgets
-  are still met at both corners (table 7). Nothing in the flow
-  balances the port registers, and P18 met the limit by 0.6 ps by chance of
-  the tree. The fix, an ECO stage that feeds those leaves from a shorter
-  branch or a clock tree hook that balances the port registers, is not
-  written yet.
+* Setup and hold are met by thin margins (above): +4.4 ps on the
+  ``s_axis_tkeep`` inputs and +5.4 ps of hold on the scan link out of
+  ``fifo_data[96]``, under P7's +5.7 ps, on a path whose cells are all of
+  the slowest threshold variant already. Flat timing at the SoC can read
+  either a few ps worse than the block alone.
 * A cache hit on a green code longer than the 8-bit root takes two table
   reads (design review, C1). Over copies and runs of hits the workload reads
   0.9168 pixels a cycle against the goal of 1, held down by the long-code
@@ -520,8 +519,6 @@ The following misses are known at the hand-off:
   that read every green code once missed the symbol loop at placement (runs
   T3, T4 and T6). The sustained rate of 0.6038 pixels a cycle meets its goal
   of 0.5.
-* Setup and hold are met by thin margins (above), and flat timing at the
-  SoC can read either a few ps worse than the block alone.
 * The static IR drop reads 1.36% on VSS and 1.31% on VDD on the workload
   (estimate), within the 3% budget. The worst VDD point lies in the column
   of clock buffers at x = 281 um, whose rows are fed from their west end
@@ -552,11 +549,12 @@ The following misses are known at the hand-off:
   ``rtl`` check on the same database compares 9,499 registers' next states,
   where the sign-off run compares 9,541, and proves them all. Why the two
   runs differ was not looked into.
-* P19 holds 4,702 hold buffers (2,534 on SRAM inputs, 444 on scan paths,
+* P20 holds 4,702 hold buffers (2,534 on SRAM inputs, 444 on scan paths,
   1,446 on other endpoints and 278 shared between classes, by ``make
-  hold-buffers``), against 4,344 in P18 and 9,240 in P12.
+  hold-buffers``), as P19 did, since the ECO stages add none, against 4,344
+  in P18 and 9,240 in P12.
 * The timing models put the earliest output change at ``m_axis`` up to
-  22.1 ps late (section 8.2).
+  21.8 ps late (section 8.2).
 * Power, IR drop and the timing of paths through a macro rest on
   typical-only macro views and the specification's macro power estimate.
 * The bench runs an ABORT against a deferred fault of the front end only

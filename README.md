@@ -9,104 +9,108 @@ level, `skiff_wld`, in ASAP7 at 800 MHz, with 20 SRAM macros at the default of
 eight prefix-code groups (`GROUPS` = 8), implemented with
 OpenROAD-flow-scripts through the project's own Tcl hooks.
 
-![Routed layout, run P19](runs/p19_final.png)
+![Routed layout, run P20](runs/p20_final.png)
 
-The picture is run P19's final database, without fill and decap cells,
+The picture is run P20's final database, without fill and decap cells,
 drawn by `make picture`: SRAM columns on the north edge, the decoder in the
 channels and the south band, flip-flops in orange, other cells in blue,
 macro clock pins in red, pins in green.
 
 ## Status
 
-The design is not signed off. Release 1.4 is commit 7360893: the design of
-07f66fa, built from a clean clone to GDS and judged by run P19 (`make
-signoff SIGNOFF_FLAGS=--record`, record P19). Its sign-off reads SIGNOFF
-FAIL on the `core_clk` port skew limit and on the listed goal. Every other
-step of `make signoff` passes, and its release run reads SIGNOFF FAIL on
-the same two items. The figures below come from P19 unless they name
+The design is not signed off. Release 1.5 is the commit that records run P20: the
+design of 07f66fa with the ECO stages of 411c56b, judged by run P20 (`make
+signoff SIGNOFF_FLAGS=--record` on P19's global route, record P20). Its
+sign-off reads SIGNOFF OPEN: every check passes, and the listed goal is
+open. Every step of `make signoff` passes, and its release run reads
+SIGNOFF FAIL on that goal alone, which a release run counts as failed. The figures below come from P20 unless they name
 another run, and runs/signoff.csv holds those that sign-off records. The
 records are in runs/runs.rst.
 
 Releases 1.0 to 1.3 (commits d4cdd83, ec2883a, 6b957d7 and ea52a8f) should
 not be used, because their decoders mishandle some errors and ABORTs (run
-records P18 and P19).
+records P18 and P19). Release 1.4 (commit 7360893) has release 1.5's
+design but misses the `core_clk` port skew limit (record P19).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 800 MHz, setup at SS 0.63 V 100 C | +14.8 ps worst in `func` and `mbist`, on the `fabric_rst_n` input into its synchronizer; the worst register path +18.0 ps (the bit reader's `offset_q[1]` into the header parser's `state[3]`); the symbol loop into the table addresses +59.8 ps (estimate: typical-only SRAM views); worst +53.8 ps at TT, +74.3 ps at FF | P19 sign-off | met |
-| Hold, 8 ps uncertainty, every mode and corner | +11.6 ps worst (FF, `u_mbist_window.test_active[5]` into the chip enable of `u_window_ram[5]`, estimate), after 5 threshold swaps of the hold ECO stage aimed at 12 ps | P19 sign-off | met |
-| Port skew at the `core_clk` port registers, at most 62.5 ps | 84.3 ps at SS, 80.5 ps at TT and 80.4 ps at FF (`s_axis` input register `fifo_data[30]`; 122 of 348 port registers over, all `s_axis` inputs on one branch of the tree) | P19 sign-off | **not met** |
-| Routing, DRC, LVS, IR drop (3%) | 0 router violations, DRC and LVS pass, 1.36% drop on VSS, 1.31% on VDD (estimate) | P19 sign-off | met |
-| Netlist register by register against the RTL | the check passes; 20 of 31,131 compare points (top bits of both block walkers' `x_left` and `blocks_per_row`, of three unit widths and of five other registers, and bit 0 of three table-builder registers) rest on 20,000 random cycles, the rest proved | P19 sign-off | met, not a full proof |
-| Pixels bit-exact with libwebp, one event with the right code for every decode | bench passes on the RTL and netlists of 07f66fa, with the faults run | P19 sign-off | met |
-| At least 0.5 pixels a cycle over the workload | 0.6038 | P19 sign-off | met |
-| One pixel a cycle inside copies and cache hits | 0.9168 on the workload (long-code hits in `wl_swatches_64x64`), listed after three attempts; short copies 0.9844 of the specified cycles; with an entropy image 1.0000, stretch cost 0.9845 and short copies 0.9844 (`make entropy-rate` at 07f66fa) | P19 sign-off; `make entropy-rate` | open (listed) |
-| MBIST March C- within 45,000 cycles | 25,622 cycles; on the routed netlist 25,622 (bench count), and the run sequence 25,616 cycles from the test ports and 25,622 over AHB-Lite, clean and with a stuck macro in G1 and in G2 | P19 sign-off and its `make mbist-sim` | met |
-| Mutants | pass; survivors 110 and 100 proved equivalent at the ports (`make formal-m110`, `make formal-m100` at 07f66fa) | P19 sign-off | met |
-| Power on the workload | 108.3 mW (estimate); 108.3 mW and 1.30% IR drop with MBIST group G1 | P19 sign-off and its MBIST IR-drop run | recorded |
-| Each SRAM clock within 20 ps of its loop's registers at SS (finding D1) | -15.3 ps (`u_palette_ram`) to +17.4 ps (`u_window_ram[4]`) | P19 clock report | met, 2.6 ps to spare |
-| Hold buffers, with the hold margin kept | 4,702: 2,534 on SRAM inputs, 444 on scan paths, 1,446 other, 278 shared, at +11.6 ps of hold | P19, `make hold-buffers` | met |
-| Outline 1.6:1, die 77,000 to 79,800 um2 | die 355.968 x 222.480 um, 79,196 um2, 52.1% utilization | P19 | met |
+| Core clock 800 MHz, setup at SS 0.63 V 100 C | +4.4 ps worst in `func` and `mbist`, on the `s_axis_tkeep[6]` input into the bit reader's `fifo_bits[12]`; the `fabric_rst_n` input into its synchronizer +15.1 ps; the worst path into a register +22.7 ps (the bit reader's `offset_q[1]` into `window_q[82]`); the worst path into a table address +20.4 ps (estimate: typical-only SRAM views); worst +53.9 ps at TT, +74.4 ps at FF | P20 sign-off | met |
+| Hold, 8 ps uncertainty, every mode and corner | +5.4 ps worst (FF, the scan link from the bit reader's `fifo_data[96]` into the table builder's `ends[125]`), after 32 threshold swaps of the hold ECO stage aimed at 12 ps | P20 sign-off | met |
+| Port skew at the `core_clk` port registers, at most 62.5 ps | 47.9 ps at SS, 44.3 ps at TT and 41.5 ps at FF (`s_axis` input register `fifo_keep[12]`), after the clock ECO stage (P19: 84.3 ps) | P20 sign-off | met |
+| Routing, DRC, LVS, IR drop (3%) | 0 router violations, DRC and LVS pass, 1.36% drop on VSS, 1.31% on VDD (estimate) | P20 sign-off | met |
+| Netlist register by register against the RTL | the check passes; 20 of 31,131 compare points (top bits of both block walkers' `x_left` and `blocks_per_row`, of three unit widths and of five other registers, and bit 0 of three table-builder registers) rest on 20,000 random cycles, the rest proved | P20 sign-off | met, not a full proof |
+| Pixels bit-exact with libwebp, one event with the right code for every decode | bench passes on the RTL and netlists of 07f66fa, with the faults run | P20 sign-off | met |
+| At least 0.5 pixels a cycle over the workload | 0.6038 | P20 sign-off | met |
+| One pixel a cycle inside copies and cache hits | 0.9168 on the workload (long-code hits in `wl_swatches_64x64`), listed after three attempts; short copies 0.9844 of the specified cycles; with an entropy image 1.0000, stretch cost 0.9845 and short copies 0.9844 (`make entropy-rate` at 07f66fa) | P20 sign-off; `make entropy-rate` | open (listed) |
+| MBIST March C- within 45,000 cycles | 25,622 cycles; on the routed netlist 25,622 (bench count), and the run sequence 25,616 cycles from the test ports and 25,622 over AHB-Lite, clean and with a stuck macro in G1 and in G2 | P20 sign-off and its `make mbist-sim` | met |
+| Mutants | pass; survivors 110 and 100 proved equivalent at the ports (`make formal-m110`, `make formal-m100` at 07f66fa) | P20 sign-off | met |
+| Power on the workload | 108.3 mW (estimate); 108.3 mW and 1.30% IR drop with MBIST group G1 | P20 sign-off and its MBIST IR-drop run | recorded |
+| Each SRAM clock within 20 ps of its loop's registers at SS (finding D1) | -15.6 ps (`u_palette_ram`) to +17.5 ps (`u_window_ram[4]`) | P20 clock report | met, 2.5 ps to spare |
+| Hold buffers, with the hold margin kept | 4,702: 2,534 on SRAM inputs, 444 on scan paths, 1,446 other, 278 shared, at +5.4 ps of hold, under P7's +5.7 ps | P20, `make hold-buffers` | count met, margin not kept |
+| Outline 1.6:1, die 77,000 to 79,800 um2 | die 355.968 x 222.480 um, 79,196 um2, 52.1% utilization | P20 | met |
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 7360893. It is not signed off. Its RTL, constraints
-and flow are those of 07f66fa, and its testbench is that of a685ae5, with
-faults 7 and 8. Run P19 built it with one `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone of 07f66fa (moved after placement
-to a685ae5, whose later changes the flow does not read): synthesis to GDS
-on eight flow threads, the hold ECO stage (five threshold swaps), the whole
-sign-off and every step. `signoff run signoff/skiff_wld.toml -D
-variant=eco --release` then ran on the same final database, in its own
-output folder, in 60 minutes at six jobs. It reads:
+Release 1.5 is the commit that records run P20. It is not signed off. Its RTL and
+constraints are those of 07f66fa and its testbench that of a685ae5, as in
+release 1.4; its flow adds the clock and setup ECO stages (3f69d74,
+caef426) and the hold stage's start-register swaps (411c56b). Run P20
+built it with `make signoff SIGNOFF_FLAGS=--record` at 411c56b in P19's
+clone. The main variant's stages up to global routing are those of
+07f66fa, which no later commit changes, so make found P19's up to date,
+and the ECO stages built the `eco` variant from its global route: the
+clock stage (12 leaves on two copies of their branch buffers, then the
+main flow's detailed route, with no violation left), the setup stage (5
+threshold swaps) and the hold stage (32), then the whole sign-off and
+every step. The clock and setup stages ran at caef426, whose scripts
+411c56b keeps. `signoff run signoff/skiff_wld.toml -D variant=eco
+--release` then ran on the same final database, in its own output
+folder, in 68 minutes at six jobs beside the steps. It reads:
 
-    PASS  slack        63 of 63 items passed, 1399 s
-    PASS  ir           2 of 2 items passed, 2030 s
-    FAIL  clocks       18 of 24 items passed, 2162 s
-            fail port_skew/func/SS/core_clk: 0.084325 ns (at most 0.0625), u_decoder_front.u_bit_reader.fifo_data[30]$_DFFE_PP_/CLK at 0.468, mean 0.3837; 122 of 348 port registers over
-    PASS  rtl          6 of 6 items passed, 2476 s
-    PASS  gatesim      24 of 24 items passed, 2684 s
-    PASS  mutants      2 of 2 items passed, 3576 s
-    PASS  drc          3 of 3 items passed, 3592 s
+    PASS  slack        63 of 63 items passed, 946 s
+    PASS  ir           2 of 2 items passed, 1751 s
+    PASS  clocks       24 of 24 items passed, 2302 s
+    PASS  gatesim      24 of 24 items passed, 2831 s
+    PASS  rtl          6 of 6 items passed, 2896 s
+    PASS  mutants      2 of 2 items passed, 4034 s
+    PASS  drc          3 of 3 items passed, 4064 s
     FAIL  goals        6 of 7 items passed, 0 s
             fail bench_copy_pixels_per_cycle: 0.9168 (at least 1) [open: ...]
     PASS  record       30 of 30 items passed, 0 s
-    SIGNOFF FAIL skiff_wld (not signed off): 27 passed; failed: clocks, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL skiff_wld (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The `clocks` check fails on the `core_clk` port skew at every corner of
-`func` and `mbist`, and `goals` on the listed goal. Every other check
-passes, and `record` finds P19's recorded figures again. The hand-off
-views are built by `make handoff` into `build/handoff/` from the final
-database: the GDS, the LEF abstract (free M7 tracks open, supply pins on
-M9), Liberty and SPEF for the slow and fast corners, the netlist and the
-SDC of each mode. P19's views passed their load test (284 signal pins,
-1,854 free M7 channels). The pin table is
-`doc/skiff_wld_pins.csv`, exported from P12's final database; P19's export
-has the same 284 rows. The integration notes (doc/integration.rst) give
-P19's pin order, MBIST sequence, power, IR drop, clock insertion delays and
-every known miss.
+The `goals` check fails on the listed goal, which the release run counts
+as a failure, and every other check passes; `record` finds P20's
+recorded figures again. The hand-off views are built by `make handoff`
+into `build/handoff/` from the final database: the GDS, the LEF abstract
+(free M7 tracks open, supply pins on M9), Liberty and SPEF for the slow
+and fast corners, the netlist and the SDC of each mode. P20's views passed
+their load test (284 signal pins, 1,854 free M7 channels). The pin table
+is `doc/skiff_wld_pins.csv`, exported from P12's final database; P20's
+export has the same 284 rows. The integration notes (doc/integration.rst)
+give P20's pin order, MBIST sequence, power, IR drop, clock insertion
+delays and every known miss.
 
 ## Open items
 
-- the `core_clk` port skew: the `s_axis` input registers on the leaves of
-  `clkbuf_6_0_0_core_clk_regs` are clocked up to 84.3 ps after the mean of
-  the `core_clk` port registers at the slow corner, against the limit of
-  62.5 ps, so the `clocks` check and the release run fail on it. Nothing
-  in the flow balances the port registers, and P18 met the limit by
-  0.6 ps by chance of the tree. An ECO stage on the routed database that
-  feeds those leaves from a shorter branch, or a clock tree hook that
-  balances the port registers, is not written yet (record P19).
 - runs of cache hits on green codes longer than the 8-bit root take two
   table reads a pixel (design review finding C1), so
   `bench_copy_pixels_per_cycle` reads 0.9168, and the release run fails on
   it. Three designs that read every green code once reach 1.0000 in the
   bench, but miss the symbol loop at placement by 196 to 481 ps (runs T3,
   T4 and T6), so the decoder stays and the goal is listed.
-- thin margins: the clock of `u_window_ram[4]` arrives 17.4 ps after the
-  mean of its registers, against the 20 ps of finding D1. Setup is met by
-  +14.8 ps on the `fabric_rst_n` input and +18.0 ps on the worst register
-  path, and hold by +11.6 ps at the fast corner. Flat timing at the SoC can read hold a few ps worse than
-  the block alone.
+- thin margins. Setup is met by +4.4 ps on the `s_axis_tkeep` inputs into
+  the bit reader, whose registers the clock ECO stage clocks about 40 ps
+  earlier than P19 did (P19: +33.9 ps on such a path); the setup ECO
+  stage's own timing read these paths over its 10 ps aim and left them.
+  Hold is met by +5.4 ps at the fast corner, on the scan link from
+  `fifo_data[96]` into `u_table_builder.ends[125]`, under the hold
+  stage's 12 ps aim and P7's +5.7 ps: every cell on that path, its start
+  register included, is already the slowest threshold variant, so only a
+  rerouting ECO could add delay there. The `core_clk` port skew has
+  14.6 ps to spare, and the clock of `u_window_ram[4]` arrives 17.5 ps
+  after the mean of its registers, against the 20 ps of finding D1. Flat
+  timing at the SoC can read hold a few ps worse than the block alone.
 - the `rtl` check leaves 20 of its 31,131 compare points to 20,000 random
   cycles, which find no difference (P12: none left). They are top bits of
   both block walkers' `x_left` (bits 12 and 13) and `blocks_per_row` (bit
@@ -121,16 +125,17 @@ every known miss.
   release run's own `rtl` check on the same database compares 9,499
   registers, where the sign-off run compared 9,541, and proves them all;
   why the two runs differ was not looked into.
-- the `s_axis` input paths are longer than in P16: the timing models'
-  setup time at the slow corner is 195.3 ps (P16: 2.4 ps), and the slack
-  against the 0.5 ns budget 111.3 ps (P16: 324.9 ps), met.
+- the `s_axis` input paths are longer than in P16, and since the clock
+  ECO stage their registers are clocked earlier: the timing models' setup
+  time at the slow corner is 228.8 ps (P19: 195.3 ps, P16: 2.4 ps), and
+  the slack against the 0.5 ns budget 79.1 ps (P19: 111.3 ps), met.
 - the static IR drop reads 1.36% on VSS and 1.31% on VDD (estimate,
   within 3%). The worst VDD point is a `core_clk` buffer in the column of
   rows at x = 281 um, which are fed from one end, and the worst VSS point
   a clock buffer on the VSS rail under the SRAM columns that branch `pdn`
   mends (records I1 and T11).
-- P19 holds 4,702 hold buffers (2,534 on SRAM inputs, 444 on scan paths),
-  against 4,344 in P18 and 4,100 in P16 and P17.
+- P20 holds 4,702 hold buffers (2,534 on SRAM inputs, 444 on scan paths),
+  as P19 did, against 4,344 in P18 and 4,100 in P16 and P17.
 - in images with an entropy image, the last copy of an image never fits
   the group queue (2 cycles more an image), and in images narrower than
   eight pixels most copies of three pixels or more still refill the queue
@@ -201,19 +206,34 @@ tracker-sim` and `make mbist-races` on the RTL (about 5 minutes together),
 on the placed database. It took 41 minutes in a clean clone of b99234e
 with the mutants and the flow on 4 cores, beside a flow run.
 
-`make signoff` builds the design from a clean checkout to GDS (P19 took
-3 hours 37 minutes to the GDS on 8 threads, 34 GB at its peak in detailed
-routing), runs the hold ECO stage (`make flow-eco-hold`, 17 minutes in P19:
-threshold swaps on paths with less than 12 ps of hold at the fast corner,
-no rerouting), and on its result runs the whole sign-off, the IR-drop run
-with MBIST group G1, the floorplan check on the final database, the clock
-report, the scan shift and MBIST simulations of the routed netlist, the
-four-state run, the hand-off views and their load test (74 minutes in
-P19), and lists each step's verdict in `build/signoff/steps.txt`. `make signoff-steps` runs the steps alone on a
+`make signoff` builds the design from a clean checkout through global
+routing (P19 took about 1 hour 50 minutes to that point on 8 threads), then
+runs three ECO stages in the `eco` variant, the first of which routes the
+layout, and on their result the whole sign-off and its steps. The clock
+ECO stage (`make flow-eco-clock`, 1 hour 33 minutes in P20, 34 GB at its
+peak in detailed routing) takes the global route, moves the leaves whose
+`core_clk` port registers lie more than 40 ps after the mean arrival onto
+a copy of their branch buffer at their centre, fed by a relay from the
+buffer one level up, routes the layout with the main flow's detailed
+route, and fails when a port register lies more than 62.5 ps from the
+mean. The setup ECO stage (`make flow-eco-setup`, 7 minutes) swaps cells
+on paths with less than 10 ps of setup at the slow corner for their faster
+threshold variant, and the hold ECO stage (`make flow-eco-hold`, 26
+minutes with fill, final report and GDS) cells on paths with less than
+12 ps of hold at the fast corner for their slower one, the start register
+where no other cell can be slowed; neither reroutes. Each stage writes
+its own database, so any of them can run again from its input. The steps
+then run on the result: the sign-off, the IR-drop run with MBIST group
+G1, the floorplan check on the final database, the clock report, the scan
+shift and MBIST simulations of the routed netlist, the four-state run,
+the hand-off views and their load test (90 minutes in P20, beside the
+release run), and lists each step's verdict in `build/signoff/steps.txt`. `make signoff-steps` runs the steps alone on a
 finished layout (`FLOW_VARIANT=eco` for the result of an ECO stage). `make
-flow-eco` is a heavier ECO stage, timing repair followed by a full reroute
-(2 hours 23 minutes on P12's routed database, 35 GB at its peak; its
-result fails setup by 4.8 ps on the symbol loop, record E2). `make handoff` writes the GDS, LEF abstract,
+flow-eco` is a heavier ECO stage, timing repair followed by a full reroute,
+outside the build and CI; it last ran at commit d4cdd83 (2 hours 23
+minutes on P12's routed database, 35 GB at its peak; its result fails
+setup by 4.8 ps on the symbol loop, record E2), and it writes the same
+`eco` variant as the stages above. `make handoff` writes the GDS, LEF abstract,
 Liberty and SPEF for the slow and fast corners, netlist and SDC into
 `build/handoff/`, and `make handoff-load-test` reads the abstract and the
 timing models into an empty top and times the stream ports at both corners.
