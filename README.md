@@ -18,7 +18,7 @@ macro clock pins in red, pins in green.
 
 ## Status
 
-The design is not signed off. Release 1.5 is the commit that records run P20: the
+The design is not signed off. Release 1.5 is commit 7afe06c: the
 design of 07f66fa with the ECO stages of 411c56b, judged by run P20 (`make
 signoff SIGNOFF_FLAGS=--record` on P19's global route, record P20). Its
 sign-off reads SIGNOFF OPEN: every check passes, and the listed goal is
@@ -51,7 +51,7 @@ design but misses the `core_clk` port skew limit (record P19).
 
 ## Release 1.5
 
-Release 1.5 is the commit that records run P20. It is not signed off. Its RTL and
+Release 1.5 is commit 7afe06c. It is not signed off. Its RTL and
 constraints are those of 07f66fa and its testbench that of a685ae5, as in
 release 1.4; its flow adds the clock and setup ECO stages (3f69d74,
 caef426) and the hold stage's start-register swaps (411c56b). Run P20
