@@ -222,7 +222,9 @@ threshold variant, and the hold ECO stage (`make flow-eco-hold`, 26
 minutes with fill, final report and GDS) cells on paths with less than
 12 ps of hold at the fast corner for their slower one, the start register
 where no other cell can be slowed; neither reroutes. Each stage writes
-its own database, so any of them can run again from its input. The steps
+its own database, so any of them can run again from its input. P20 ran
+the ECO stages on P19's main variant; the whole sequence has not yet run
+from an empty build. The steps
 then run on the result: the sign-off, the IR-drop run with MBIST group
 G1, the floorplan check on the final database, the clock report, the scan
 shift and MBIST simulations of the routed netlist, the four-state run,
