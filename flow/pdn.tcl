@@ -37,12 +37,16 @@ add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.000 -pitch 10.800 -o
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.000 -pitch 10.800 -offset 2.000
 
 # The deck wants more room between V6 cuts and between V8 cuts than pdngen
-# gives by default.
+# gives by default. The kit's M8_M7 via rule asks no M7 enclosure, so at the
+# default pitch of 0.078 um 21 V7 cuts fill the 1.6 um of an M8 strap and the
+# last cut lies 4 nm inside the end of an M7 strap that stops there; at
+# 0.080 um 20 cuts leave 24 nm at each end, over the 11 nm that the design
+# rules ask of M7 around V7.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.080 0.080}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ------------------------------------------------------------------------------
