@@ -12,7 +12,7 @@ include scripts/netlist_sim/netlist_sim.mk
 
 .PHONY: ci cases test-model bench mutants early signoff signoff-steps clean picture four-state clock-report \
         signoff-run signoff-ir-mbist check-final formal-m110 formal-m100 entropy-rate mbist-races \
-        tracker-sim
+        tracker-sim short-edges short-edges-test
 
 # ------------------------------------------------------------------------------
 # Model and test cases
@@ -42,6 +42,7 @@ ci:
 	$(MAKE) entropy-rate
 	$(MAKE) tracker-sim
 	$(MAKE) mbist-races
+	$(MAKE) short-edges-test
 	$(MAKE) mutants FLOW_CORES=8
 	$(MAKE) flow-place FLOW_CORES=8
 	$(MAKE) early
@@ -171,7 +172,7 @@ FINAL_ODB      = $(FLOW_RESULTS)/6_final.odb
 FINAL_SPEF     = $(FLOW_RESULTS)/6_final.spef
 
 # Every step runs even after a failure, so that one pass lists every miss.
-SIGNOFF_STEPS  = signoff-run signoff-ir-mbist check-final clock-report \
+SIGNOFF_STEPS  = signoff-run signoff-ir-mbist check-final short-edges clock-report \
                  scan-sim mbist-sim four-state handoff handoff-load-test
 
 # The ECO stages start from the global route: the clock stage mends the port
@@ -203,6 +204,19 @@ signoff-ir-mbist:
 
 check-final:
 	$(MAKE) flow-check FLOW_ODB=$(FINAL_ODB)
+
+# Gaps at short edges on M1 to M3 over the whole final GDS, by the design
+# rule manual's own edge lengths (scripts/short_edges.py says why)
+FINAL_GDS      = $(FLOW_RESULTS)/6_final.gds
+
+short-edges:
+	@mkdir -p build/signoff
+	klayout -b -r scripts/short_edges.py -rd gds=$(FINAL_GDS) -rd report=build/signoff/short_edges.txt
+
+short-edges-test:
+	rm -rf build/short_edges
+	klayout -b -r tests/short_edges/make_cases.py -rd out=build/short_edges
+	$(PYTHON) tests/short_edges/run_cases.py build/short_edges
 
 clock-report:
 	for corner in slow fast; do \

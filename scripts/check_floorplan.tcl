@@ -395,6 +395,70 @@ verdict [expr {$open_tracks == 0 && $free > 0}] "free M7 tracks" \
 verdict [expr {$strap_hits == 0}] "M7 straps off free tracks" "$strap_hits on free tracks" "none"
 
 # ------------------------------------------------------------------------------
+# M7 strap ends at supply cuts
+# ------------------------------------------------------------------------------
+
+# An M7 strap is one track wide, as wide as the V6 and V7 cuts in it, so the
+# strap must run past each cut by the 11 nm of enclosure that the design
+# rule manual asks on two opposite sides (V6.M7.EN.2, V7.M7.EN.1). Each cut of
+# the supply grid is measured against the M7 strap that holds it, over the
+# whole die; a cut that no strap holds counts as 0 nm.
+set m7_end_rule 0.011
+set strap_ends 1e9
+set strap_end_at ""
+set cuts 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  set straps [dict create]
+  set held {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
+        }
+        lassign [$shape getViaXY] vx vy
+        foreach cut [$via getBoxes] {
+          if {[[$cut getTechLayer] getName] in {V6 V7}} {
+            lappend held [list [expr {$vx + [$cut xMin]}] [expr {$vy + [$cut yMin]}] \
+                               [expr {$vx + [$cut xMax]}] [expr {$vy + [$cut yMax]}]]
+          }
+        }
+      } elseif {[$shape getTechLayer] eq $m7} {
+        dict lappend straps [$shape xMin] [list [$shape xMax] [$shape yMin] [$shape yMax]]
+      }
+    }
+  }
+  foreach cut $held {
+    lassign $cut cx0 cy0 cx1 cy1
+    incr cuts
+    set best 0
+    if {[dict exists $straps $cx0]} {
+      foreach strap [dict get $straps $cx0] {
+        lassign $strap sx1 sy0 sy1
+        if {$sx1 >= $cx1 && $sy0 <= $cy0 && $sy1 >= $cy1} {
+          set best [expr {max($best, min($cy0 - $sy0, $sy1 - $cy1))}]
+        }
+      }
+    }
+    if {$best < $strap_ends} {
+      set strap_ends $best
+      set strap_end_at [format "(%.3f, %.3f)" [um $cx0] [um $cy1]]
+    }
+  }
+}
+if {$cuts == 0} {
+  verdict 0 "M7 strap ends at cuts" "no V6 or V7 cut in the supply grid" ">= [expr {$m7_end_rule * 1000}] nm"
+} else {
+  verdict [expr {[um $strap_ends] >= $m7_end_rule - 1e-9}] "M7 strap ends at cuts" \
+    [format "%.0f nm least, %s, %d cuts" [expr {[um $strap_ends] * 1000}] $strap_end_at $cuts] \
+    ">= [expr {$m7_end_rule * 1000}] nm"
+}
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
