@@ -122,7 +122,7 @@ export CAP_MARGIN              =  20
 # Detailed routing
 # ------------------------------------------------------------------------------
 
-# Line ends on M2 and M3 keep the design rules' 25 nm from a side (see the
+# Line ends on M1 to M3 keep the design rules' 25 nm from a side (see the
 # file); the ECO stages' routes read it too.
 export PRE_DETAIL_ROUTE_TCL    =  $(FLOW_DIR)/route_rules.tcl
 
