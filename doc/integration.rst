@@ -14,20 +14,23 @@ M7 for signals, with one M7 track in three left free for the SoC, and M8 and
 M9 for its supply. Ports and registers are specified in the Skiff-WLD
 Interface, and behaviour, limits and budgets in the Skiff-WLD Specification.
 
-The figures in these notes come from run P20 and its sign-off on the
-run's final database (the ``eco`` variant). P20 builds release 1.5. Its
-design, constraints and testbench are those of release 1.4 (commit
-07f66fa, with the testbench of a685ae5), and its layout is that of P19 up
-to global routing. Three ECO stages of commit 411c56b then built the
-final layout from P19's global route: the clock stage moved the leaves of
-the late ``s_axis`` port registers to copies of their branch buffers, fed
-by relays from one level up, and routed the layout again; the setup stage
-made five threshold swaps and the hold stage 32, which left the worst
-fast-corner hold at +5.37 ps in the stage's own timing. ``make signoff``
-judged the result. Its sign-off reads SIGNOFF OPEN: every check passes
-and one goal is open, so the block is not signed off. The MBIST sequence,
-the hand-off views and their load test come from the same run's steps.
-Section 9 lists what P20 misses.
+The figures in these notes come from run P21 and its sign-off on the
+run's final database (the ``eco`` variant). P21 builds release 1.6. Its
+design, constraints and testbench are those of releases 1.4 and 1.5
+(commit 07f66fa, with the testbench of a685ae5). Its flow is release
+1.5's with two changes: the power grid's V7 cuts stand at a pitch of
+0.080 um, so that every cut lies at least 11 nm inside the end of its M7
+strap (release 1.5 had 4 nm at the north ends of the straps), and the
+router keeps the design rules' line-end spacing on M1 to M3. P21 ran
+``make signoff`` from an empty build: the main flow to global routing,
+then three ECO stages: the clock stage moved the leaves of the late
+``s_axis`` port registers to copies of their branch buffers, fed by relays
+from one level up, and routed the layout; the setup stage made four
+threshold swaps and the hold stage 44, which left the worst fast-corner
+hold at +5.43 ps in the stage's own timing. Its sign-off reads SIGNOFF
+OPEN: every check passes and one goal is open, so the block is not signed
+off. The MBIST sequence, the hand-off views and their load test come from
+the same run's steps. Section 9 lists what P21 misses.
 
 Releases 1.0 to 1.3 should not be used, because their decoders mishandle
 some errors and ABORTs (run records P18 and P19).
@@ -52,50 +55,50 @@ the ports are clocked at about the block's mean arrival. Signals that meet the
 block at a port are expected from a register near that edge.
 
 Table 1 gives the budgets with the clock arrival at the block's own port
-registers, from the clock report of P20 (``scripts/clock_report.tcl`` on the
+registers, from the clock report of P21 (``scripts/clock_report.tcl`` on the
 extracted final layout). These arrivals count from the clock pin and include
 the ``BUFx2_ASAP7_75t_R`` that the block's constraints put on the pin and the
 5% derates.
 
-.. table:: Table 1. Port budgets and clock arrival at the port registers, run P20
+.. table:: Table 1. Port budgets and clock arrival at the port registers, run P21
 
    ===============================  ==============  ======  =========  ===============  ===============
    Ports                            Clock           Budget  Registers  SS mean, spread  FF mean, spread
                                                     (ns)               (ps)             (ps)
    ===============================  ==============  ======  =========  ===============  ===============
-   ``s_axis_t*`` inputs             ``core_clk``    0.5     162        456.4, 63.5      297.1, 56.0
-   ``s_axis_tready``                ``core_clk``    0.5     1          444.8            287.0
-   ``m_axis_t*`` outputs            ``core_clk``    0.45    75         414.7, 6.8       264.1, 6.8
-   ``m_axis_tready``                ``core_clk``    0.45    185        412.5, 16.5      261.3, 19.9
+   ``s_axis_t*`` inputs             ``core_clk``    0.5     162        455.3, 62.4      296.6, 55.3
+   ``s_axis_tready``                ``core_clk``    0.5     1          443.9            286.6
+   ``m_axis_t*`` outputs            ``core_clk``    0.45    75         413.4, 6.4       263.3, 6.5
+   ``m_axis_tready``                ``core_clk``    0.45    185        411.1, 16.4      260.4, 19.8
    ``core_rst_n``                   ``core_clk``    0.5
-   AHB-Lite inputs                  ``fabric_clk``  1.1     27         112.5, 3.1       63.9, 3.2
-   AHB-Lite outputs, ``irq``        ``fabric_clk``  1.1     4          112.6, 1.0       64.0, 1.1
+   AHB-Lite inputs                  ``fabric_clk``  1.1     27         112.8, 3.1       64.2, 3.3
+   AHB-Lite outputs, ``irq``        ``fabric_clk``  1.1     4          112.9, 1.0       64.3, 1.1
    ``fabric_rst_n``                 ``fabric_clk``  1.1
    test ports                       see the         4.0
                                     Interface
-   all ``core_clk`` registers       ``core_clk``            9,325      412.8, 124.6     259.4, 117.3
-   all ``fabric_clk`` registers     ``fabric_clk``          110        112.2, 4.0       63.6, 4.1
+   all ``core_clk`` registers       ``core_clk``            9,325      411.9, 124.9     258.9, 117.9
+   all ``fabric_clk`` registers     ``fabric_clk``          110        112.3, 3.8       63.8, 4.0
    ===============================  ==============  ======  =========  ===============  ===============
 
 At the slow corner the registers of ``m_axis`` sit within 2 ps of the
 mean of all ``core_clk`` registers. The ``s_axis`` registers are clocked
-later: the mean of the input registers lies 43.6 ps after that of all
+later: the mean of the input registers lies 43.4 ps after that of all
 ``core_clk`` registers, and the ``s_axis_tready`` register 32.0 ps after
 it. Most of the input registers hang on leaves that the clock ECO stage
 moved to a copy of their branch buffer, fed by a relay from one level up
-(run record P20); before the stage they sat 80.8 ps after the mean (P19).
-Sign-off's clock check, in its own timing, puts the latest of them
-(``u_bit_reader.fifo_keep[12]``) 47.9 ps after the mean of the
+(run records P20 and P21); before the stage they sat 80.8 ps after the
+mean (P19). Sign-off's clock check, in its own timing, puts the latest of
+them (``u_bit_reader.fifo_keep[6]``) 46.9 ps after the mean of the
 ``core_clk`` registers, within its limit of 62.5 ps. The registers of the
-AHB-Lite port sit within 0.4 ps of the ``fabric_clk`` mean. The 20 SRAM
+AHB-Lite port sit within 0.6 ps of the ``fabric_clk`` mean. The 20 SRAM
 clock pins arrive within 20 ps of the mean of the registers at the other
-end of their paths at the slow corner (-15.6 ps for ``u_palette_ram`` to
-+17.5 ps for ``u_window_ram[4]``), which the clock report checks.
+end of their paths at the slow corner (-15.2 ps for ``u_palette_ram`` to
++17.1 ps for ``u_window_ram[4]``), which the clock report checks.
 
 The timing models give the insertion delay from an ideal edge at the pin, as
-clock tree paths: 280.9 to 410.4 ps for a rising ``core_clk`` at the slow
-corner and 183.3 to 303.3 ps at the fast corner, and 60.6 to 68.3 ps and 40.9
-to 47.3 ps for ``fabric_clk`` (P20's models). The SoC must time the block with
+clock tree paths: 281.2 to 411.0 ps for a rising ``core_clk`` at the slow
+corner and 183.2 to 303.9 ps at the fast corner, and 60.5 to 68.0 ps and 40.8
+to 47.0 ps for ``fabric_clk`` (P21's models). The SoC must time the block with
 propagated clocks, because with an ideal clock OpenSTA takes this insertion
 out of every arc of the model (section 8.2). The clock pins should be driven
 by a strong buffer close to the pin, since the models do not follow the slew
@@ -169,10 +172,10 @@ centre of each group.
 Every pin's layer and position is given in ``doc/skiff_wld_pins.csv``, which
 ``scripts/pin_table.tcl`` (``make pin-table``) exported from the final
 database of run P12 (``6_final.odb``). The table exported in the same way from
-P20's final database has the same 284 rows, as had those of the final
-databases of P11, P16, P18 and P19 and of the placed database of run P8, so
-no pin has moved since P8 and the file is kept. In P20's final database all
-284 signal pins are placed FIRM.
+P21's final database has the same 284 rows, as had those of the final
+databases of P11, P16, P18, P19 and P20 and of the placed database of run
+P8, so no pin has moved since P8 and the file is kept. In P21's final
+database all 284 signal pins are placed FIRM.
 
 The north edge has no pins. ``core_clk`` and ``core_rst_n`` sit a little west of
 the middle of the south edge, where the clock tree starts. ``core_rst_n`` gates
@@ -185,7 +188,7 @@ without a register, and the west side has the tighter budget.
 M7 tracks run north-south at a pitch of 0.064 um from x = 0.016 um, 5,562 of
 them across the block. Every third track, at x = 0.016 + 0.192 k um (k = 0 to
 1,853), is free over the full height of the block for SoC buses that cross it,
-which is 1,854 tracks. The LEF abstract of P20 leaves these tracks open and
+which is 1,854 tracks. The LEF abstract of P21 leaves these tracks open and
 obstructs the rest of M1 to M7. M8 and M9 carry the block's supply grid and
 must not be used for SoC signals over the block.
 
@@ -200,7 +203,7 @@ of 0.064 um.
 6 Supplies
 ==========
 
-``VDD`` and ``VSS`` are pins on the block's M9 straps, 33 for each in P20,
+``VDD`` and ``VSS`` are pins on the block's M9 straps, 33 for each in P21,
 1.6 um wide at a pitch of 10.8 um, which run north-south over the core from
 y = 1.07 um to y = 221.41 um. The LEF abstract gives their positions. The SoC
 must land its supply on every strap.
@@ -208,7 +211,7 @@ must land its supply on every strap.
 6.1 Power
 ---------
 
-Table 3 gives the power that sign-off measured on P20 at the typical corner
+Table 3 gives the power that sign-off measured on P21 at the typical corner
 (0.70 V), with parasitics extracted from the final layout and the switching
 activity of two testbench runs. The workload run (``+test=workload``) decodes
 the ten images of the sustained workload one after another, and the power is
@@ -216,7 +219,7 @@ averaged over the window that the testbench reports for them. The MBIST run
 (``+test=mbist``) is averaged over a window inside group G1, the eight window
 macros, which is the heaviest group at ``GROUPS`` = 8.
 
-.. table:: Table 3. Power, run P20, typical corner (mW, estimates)
+.. table:: Table 3. Power, run P21, typical corner (mW, estimates)
 
    ==============================  ==================  =====  ======  =====  ==========  =============
    Activity                        Window (ns)         Total  Macros  Clock  Sequential  Combinational
@@ -240,13 +243,13 @@ drop from its bumps down to the M9 pins adds to the block's. If the SoC holds
 the sum to 3%, table 4 gives what is left to its grid. The drop along a strap
 between the SoC's landing points falls in the SoC's share.
 
-.. table:: Table 4. Static IR drop, run P20 (estimates, typical-only macro views)
+.. table:: Table 4. Static IR drop, run P21 (estimates, typical-only macro views)
 
    ===============  ===============  ================  =========================  ============================
    Activity         VDD drop         VSS drop          Left to the SoC at 0.70 V  Left to the SoC at 0.63 V
    ===============  ===============  ================  =========================  ============================
-   workload         9.14 mV (1.31%)  9.50 mV (1.36%)   11.9 mV VDD, 11.5 mV VSS   9.8 mV VDD, 9.4 mV VSS
-   MBIST, G1        9.08 mV (1.30%)  8.46 mV (1.21%)   11.9 mV VDD, 12.5 mV VSS   9.8 mV VDD, 10.4 mV VSS
+   workload         9.17 mV (1.31%)  9.48 mV (1.35%)   11.8 mV VDD, 11.5 mV VSS   9.7 mV VDD, 9.4 mV VSS
+   MBIST, G1        9.10 mV (1.30%)  8.47 mV (1.21%)   11.9 mV VDD, 12.5 mV VSS   9.8 mV VDD, 10.4 mV VSS
    ===============  ===============  ================  =========================  ============================
 
 In both runs the worst VDD point is the ``core_clk`` clock buffer
@@ -269,8 +272,9 @@ of that row under a column draw their ground current along the M1 and M2
 rail. The VDD rail below it has all 66 vias. A grid whose core straps stop
 1.5 um below the macros gives that VSS rail a via at all 66 crossings at
 floorplan, but it is not part of this build (section 9). The worst VDD
-points lay in the same column of clock buffers at x = 281 um as P20's. P20
-has P16's grid, and its worst VSS point on the workload lies on that rail.
+points lay in the same column of clock buffers at x = 281 um as P21's. P21
+has P16's grid but for the V7 cut pitch, and its worst VSS point on the
+workload lies on that rail.
 
 7 Memory BIST run sequence
 ==========================
@@ -309,7 +313,7 @@ After a run the block clears its color cache (2,048 ``core_clk`` cycles) before
 the next decode reads input. Macro numbers are in the Skiff-WLD Specification,
 section 7.
 
-Both sequences were run as written above on P20's routed netlist
+Both sequences were run as written above on P21's routed netlist
 (``6_final.v``) with ``make mbist-sequence``, in one simulation after both
 resets at their minimum length: first from the test ports, then over
 AHB-Lite. The ASAP7 cells are modelled from their Liberty functions and the
@@ -319,7 +323,7 @@ ports runs from the ``core_clk`` edge after ``test_mbist`` rises to the edge
 at which ``test_mbist_done`` is seen high, and the count over AHB-Lite from
 the end of the MBIST_START write to the edge at which ``irq`` is seen high.
 
-.. table:: Table 5. MBIST run sequence on P20's routed netlist
+.. table:: Table 5. MBIST run sequence on P21's routed netlist
 
    ==========================  =====  ===========================  ==============================  ======
    Macro held stuck            Group  Test ports                   AHB-Lite                        Result
@@ -334,10 +338,10 @@ the end of the MBIST_START write to the edge at which ``irq`` is seen high.
 
 Every run ends within 57% of the limit. Macro numbers 9 and 18 set every bit of
 ``test_mbist_macro`` between them. ``make mbist-sim`` runs the testbench's own
-MBIST cycle count (25,622 cycles on P20's routed netlist) and then this
+MBIST cycle count (25,622 cycles on P21's routed netlist) and then this
 sequence, and the sign-off steps run it. The sign-off's gate-level runs of the
 testbench's MBIST cases, clean and with ``u_table_ram[1]`` (macro 1, G0) or
-``u_window_ram[5]`` held stuck, also passed on P20's final netlist from all
+``u_window_ram[5]`` held stuck, also passed on P21's final netlist from all
 four start states.
 
 8 Hand-off views
@@ -410,53 +414,54 @@ a signal pin, when no M7 channel is free, when a port path is missing, or when
 the fast clock-to-output is not below the slow one, which is what a model
 written with both corners loaded shows.
 
-On P20's views the test found 284 signal pins, ``VDD`` and ``VSS`` as
+On P21's views the test found 284 signal pins, ``VDD`` and ``VSS`` as
 supplies and 1,854 free M7 channels, and passed.
 
 The target then times the same ports on the final layout with the sign-off
 constraints of ``func``, one corner a session. Table 7 gives its slack
 against the port budgets.
 
-.. table:: Table 7. Stream port slack against the budgets, run P20 (ps)
+.. table:: Table 7. Stream port slack against the budgets, run P21 (ps)
 
    ======  ================  ================  ================  ================
    Corner  ``m_axis_tdata``  ``m_axis_tdata``  ``s_axis_tdata``  ``s_axis_tdata``
            setup             hold              setup             hold
    ======  ================  ================  ================  ================
-   slow    561.2             105.2             79.1              210.0
-   fast    663.5             54.2              427.2             79.7
+   slow    561.5             105.1             74.4              208.6
+   fast    663.5             53.9              424.6             78.6
    ======  ================  ================  ================  ================
 
 Table 8 compares the timing models with the layout at the same ports.
 Clock-to-output is the worst bit's arrival at ``m_axis_tdata`` after the
 ``core_clk`` edge at the pin, at 10 fF. Setup and hold are those of
 ``s_axis_tdata`` against that edge, without uncertainty. The latest output is
-``m_axis_tdata[0]`` at the slow corner and ``m_axis_tdata[14]`` at the fast
-corner, in every column, and the worst setup is that of ``s_axis_tdata[0]``.
+``m_axis_tdata[0]`` at the slow corner in every column, and at the fast
+corner ``m_axis_tdata[14]`` in the models and ``m_axis_tdata[0]`` on the
+layout; the worst setup is that of ``s_axis_tdata[0]``.
 None of these paths passes through a macro, so they do not rest on the
 typical-only macro views.
 
-.. table:: Table 8. Stream port timing of P20, models against the layout (ps)
+.. table:: Table 8. Stream port timing of P21, models against the layout (ps)
 
    ======  ==================================  =========  ================  ===============
    Corner  Figure                              Models     Layout, no        Layout, sign-off
                                                           drivers or        constraints
                                                           derates
    ======  ==================================  =========  ================  ===============
-   slow    clock-to-output, latest             520.0      521.7             618.3
-   slow    clock-to-output, earliest           452.0      430.2             468.7
-   slow    setup                               228.8      228.8             225.4
-   slow    hold                                39.5       39.5              137.4
-   fast    clock-to-output, latest             321.6      322.1             362.9
-   fast    clock-to-output, earliest           292.2      278.6             285.7
-   fast    setup                               20.9       20.9              30.4
-   fast    hold                                92.8       92.8              135.8
+   slow    clock-to-output, latest             519.8      521.5             617.5
+   slow    clock-to-output, earliest           451.4      429.3             467.3
+   slow    setup                               233.4      233.4             230.7
+   slow    hold                                40.1       40.1              137.5
+   fast    clock-to-output, latest             320.8      321.7             362.3
+   fast    clock-to-output, earliest           292.0      278.1             285.1
+   fast    setup                               23.9       23.9              33.7
+   fast    hold                                93.8       93.8              136.7
    ======  ==================================  =========  ================  ===============
 
 The models match the layout timed as they were written, to within 2 ps,
 except for the earliest clock-to-output. The models give every output its
-latest path, so their earliest output change comes 21.8 ps late at the slow
-corner and 13.6 ps late at the fast corner. Hold at an SoC register fed by
+latest path, so their earliest output change comes 22.1 ps late at the slow
+corner and 13.9 ps late at the fast corner. Hold at an SoC register fed by
 ``m_axis`` needs that much margin, or flat timing with the netlist and SPEF.
 The sign-off column is later by the ``BUFx2_ASAP7_75t_R`` on the clock pin
 and the 5% derates, which the SoC replaces with its own clock driver and
@@ -465,34 +470,36 @@ derates.
 9 Known misses
 ==============
 
-P20 is not signed off. Its sign-off reads::
+P21 is not signed off. Its sign-off reads::
 
    SIGNOFF OPEN skiff_wld (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Every check passes, and the one item of table 9, the listed goal, stands
 in the way. The release run on the same database reads SIGNOFF FAIL on
-that goal alone, with every other check passing. Setup is met by +4.4 ps
-at the slow corner, on the ``s_axis_tkeep[6]`` input into the bit
-reader's ``fifo_bits[12]``; seven ``s_axis_tkeep`` paths lie under 11 ps,
-because the clock ECO stage clocks their registers about 40 ps earlier
-than in P19, to bring them within the port skew limit (section 2). The
-``fabric_rst_n`` input into its synchronizer has +15.1 ps, the worst path
-into a register +22.7 ps (the bit reader's ``offset_q[1]`` into
-``window_q[82]``), and the worst path into a table address +20.4 ps (the
-prefix decoder's ``read_macro[0]`` into ``u_table_ram[1]``). Hold is met
-by +5.4 ps at the fast corner, on the scan link from the bit reader's
-``fifo_data[96]`` into the table builder's ``ends[125]``. Paths through a
-macro are estimates on the typical-only macro views. At the typical
-corner setup is met by +53.9 ps and hold by +22.3 ps, and at the fast
-corner setup by +74.4 ps. The setup ECO stage's five threshold swaps lie
-on paths into the header parser, and the hold ECO stage's 32 on paths
-into the bit reader's window and the table builder (six of them on start
-registers), on one into write data of ``u_window_ram[4]`` and on the
-scan-in buffers and gates of chains 2 and 6. The ``rtl`` check
-passes on the final netlist, with 20 of its compare points left to random
-runs (below).
+that goal alone, with every other check passing. Setup is met by +2.8 ps
+at the slow corner, on the ``s_axis_tkeep[0]`` input into the bit
+reader's ``fifo_data[1]``; the next four ``s_axis_tkeep`` paths lie
+between +5.5 and +6.6 ps, because the clock ECO stage clocks their
+registers about 40 ps earlier than in P19, to bring them within the port
+skew limit (section 2). The ``fabric_rst_n`` input into its synchronizer
+has +14.9 ps, the worst path into a register +20.4 ps (the bit reader's
+``offset_q[1]`` into ``window_q[82]``), and the worst path into a table
+address +16.6 ps (the prefix decoder's ``read_macro[0]`` into
+``u_table_ram[1]``); these two come from a timing run outside sign-off on
+its final database and parasitics. Hold is met by +5.4 ps at the fast
+corner, on the scan link from the bit reader's ``fifo_data[96]`` into the
+table builder's ``ends[125]``. Paths through a macro are estimates on the
+typical-only macro views. At the typical corner setup is met by +53.7 ps
+and hold by +21.8 ps, and at the fast corner setup by +74.3 ps. The setup
+ECO stage's four threshold swaps lie on paths into the header parser,
+and the hold ECO stage's 44 on paths into the bit reader's window (24),
+the table builder (10, two of them scan links), the write data of the
+table macros (3), scan links of the prefix decoder and the code reader
+(4), and inputs of ``u_window_ram`` and ``u_subimage_ram`` macros (3);
+twelve of them are start-register swaps. The ``rtl`` check passes on the final
+netlist, with 20 of its compare points left to random runs (below).
 
-.. table:: Table 9. Open items of P20's sign-off
+.. table:: Table 9. Open items of P21's sign-off
 
    =====================================  ======================================================  ==========
    Item                                   Figure                                                  Limit
@@ -500,13 +507,26 @@ runs (below).
    goal ``bench_copy_pixels_per_cycle``   0.9168 on the workload                                  at least 1
    =====================================  ======================================================  ==========
 
-The bench passes on the RTL and on both netlists of P20, with the faults
+The bench passes on the RTL and on both netlists of P21, with the faults
 run, with ``copy_large_1024x1025`` (1,049,600 pixels, with copies reaching
 past pixel 2^20, design review B1) and with ``bench_short_copy_cost`` at
 0.9844, within its goal of 1.
 
 The following misses are known at the hand-off:
 
+* Gaps at short edges on M1. The ASAP7 design rule manual (M1-M3 Design
+  Rules) spaces M1 to M3 edges by their lengths: 25 nm from an edge of
+  36 nm or less to a longer one (S.2), 27 or 31 nm between two such edges
+  (S.3 to S.5) and 20 nm corner to corner (S.6). The flow's deck tests
+  whole polygons, so its tip rules never see a wire that also has long
+  edges, and sign-off does not judge its M1.S.2, which stock blocks break
+  too. ``make short-edges`` measures the whole final GDS by the edges
+  themselves and finds 23,690 gaps under their rule in P21, all on M1:
+  6,017 tip to side, 567 and 1,284 tip to tip, and 15,822 corner to
+  corner at 19.2 nm. Each touches a landing pad of the router's ``VIA12``
+  on a cell pin, whose edges stand out of the pin and face the
+  neighbouring pin at the pin spacing of 18 nm. M2 and M3 have none. The
+  SoC's own checks of the block's GDS will find these gaps.
 * Setup and hold are met by thin margins (above): +4.4 ps on the
   ``s_axis_tkeep`` inputs and +5.4 ps of hold on the scan link out of
   ``fifo_data[96]``, under P7's +5.7 ps, on a path whose cells are all of
@@ -546,15 +566,14 @@ The following misses are known at the hand-off:
   table builder's registers. Its solver stops each point at 3,000
   conflicts, so these points are undecided, not found different. The other
   points are proved. In P12 every point was proved. The release run's
-  ``rtl`` check on the same database compares 9,499 registers' next states,
-  where the sign-off run compares 9,541, and proves them all. Why the two
-  runs differ was not looked into.
-* P20 holds 4,702 hold buffers (2,534 on SRAM inputs, 444 on scan paths,
+  ``rtl`` check on the same database compares the same 9,541 registers'
+  next states and leaves the same 20 points.
+* P21 holds 4,702 hold buffers (2,534 on SRAM inputs, 444 on scan paths,
   1,446 on other endpoints and 278 shared between classes, by ``make
-  hold-buffers``), as P19 did, since the ECO stages add none, against 4,344
+  hold-buffers``), as P19 and P20 did, since the ECO stages add none, against 4,344
   in P18 and 9,240 in P12.
 * The timing models put the earliest output change at ``m_axis`` up to
-  21.8 ps late (section 8.2).
+  22.1 ps late (section 8.2).
 * Power, IR drop and the timing of paths through a macro rest on
   typical-only macro views and the specification's macro power estimate.
 * The bench runs an ABORT against a deferred fault of the front end only

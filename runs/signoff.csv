@@ -18,12 +18,12 @@ skiff_wld,die_area_um2,79195.8
 skiff_wld,die_aspect,1.6
 skiff_wld,excepted_endpoints,734
 skiff_wld,exceptions,23
-skiff_wld,hold_slack_ns,0.005375
+skiff_wld,hold_slack_ns,0.005429
 skiff_wld,max_delays_ns,11.25
 skiff_wld,multicycles,7
 skiff_wld,period_ns,1.25
-skiff_wld,power_mw,108.271
-skiff_wld,setup_slack_ns,0.004381
+skiff_wld,power_mw,108.273
+skiff_wld,setup_slack_ns,0.002832
 skiff_wld,synth_cells,84861
 skiff_wld,timed_endpoints,74093
-skiff_wld,wire_length_um,724205
+skiff_wld,wire_length_um,725419
