@@ -18,8 +18,8 @@ macro clock pins in red, pins in green.
 
 ## Status
 
-The design is not signed off. Release 1.6 is the commit that adds record
-P21 to runs/runs.rst: the design of 07f66fa with the ECO stages of
+The design is not signed off. Release 1.6 is commit dfc6ed6, which adds
+record P21 to runs/runs.rst: the design of 07f66fa with the ECO stages of
 411c56b, the power grid's V7 cut pitch of d69de98 and the router's
 line-end rules of 63eb055, judged by run P21
 (`make signoff SIGNOFF_FLAGS=--record` from an empty build, record P21).
@@ -59,8 +59,7 @@ ends of the M7 supply straps, in windows that its sign-off did not draw
 
 ## Release 1.6
 
-Release 1.6 is the commit that adds record P21 to runs/runs.rst. It is
-not signed off. Its RTL and
+Release 1.6 is commit dfc6ed6. It is not signed off. Its RTL and
 constraints are those of 07f66fa and its testbench that of a685ae5, as in
 releases 1.4 and 1.5. Its flow is release 1.5's with the V7 cut pitch of
 0.080 um in the power grid (d69de98), so that every supply cut lies at
