@@ -126,8 +126,10 @@ delays and every known miss.
   and face the neighbouring pin at 18 nm. The line-end rules of
   `flow/route_rules.tcl` removed every such gap on M2 and M3 and most M1
   tip gaps on a trial block (record T13); the M1 corner gaps would need a
-  corner rule of 20 nm for the router, where the kit's LEF asks 18, which
-  was not tried. The step fails, and `make signoff` with it.
+  corner rule of 20 nm for the router, where the kit's LEF asks 18, and
+  with such a rule the router stopped converging at 24 corner violations
+  on the trial block (record T14). The step fails, and `make signoff`
+  with it.
 - thin margins. Setup is met by +2.8 ps on the `s_axis_tkeep` inputs into
   the bit reader, whose registers the clock ECO stage clocks about 40 ps
   earlier than P19 did (P19: +33.9 ps on such a path; P20: +4.4 ps); the
