@@ -527,8 +527,8 @@ The following misses are known at the hand-off:
   on a cell pin, whose edges stand out of the pin and face the
   neighbouring pin at the pin spacing of 18 nm. M2 and M3 have none. The
   SoC's own checks of the block's GDS will find these gaps.
-* Setup and hold are met by thin margins (above): +4.4 ps on the
-  ``s_axis_tkeep`` inputs and +5.4 ps of hold on the scan link out of
+* Setup and hold are met by thin margins, whose figures open this section:
+  setup on the ``s_axis_tkeep`` inputs, and hold on the scan link out of
   ``fifo_data[96]``, under P7's +5.7 ps, on a path whose cells are all of
   the slowest threshold variant already. Flat timing at the SoC can read
   either a few ps worse than the block alone.
@@ -539,8 +539,8 @@ The following misses are known at the hand-off:
   that read every green code once missed the symbol loop at placement (runs
   T3, T4 and T6). The sustained rate of 0.6038 pixels a cycle meets its goal
   of 0.5.
-* The static IR drop reads 1.36% on VSS and 1.31% on VDD on the workload
-  (estimate), within the 3% budget. The worst VDD point lies in the column
+* The static IR drop on the workload (estimate, table 4 in section 6.2) is
+  within the 3% budget. The worst VDD point lies in the column
   of clock buffers at x = 281 um, whose rows are fed from their west end
   only, and the worst VSS point on the rail below (section 6.2).
   The top VSS rail of the rows under the SRAM columns has no via to the M5
